@@ -1,0 +1,150 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, and a second review of the plan
+followed. Each row gives the failing case that was shown, its severity, the fix that the specification now
+carries (or the reason for none) and the test or run that covers it. Run names refer to the top-level testbench
+(``+test=NAME``), unit tests to ``tests/units/NAME/run.sh``. Where a covering run does not exist yet or does not
+pass, the row says so in the last column.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The reference capture was the delayed one. The feedback is the PA's answer one loop delay later, so no
+       reference delay could align the two and every pass would shrink the tables.
+     - high
+     - The reference starts on the sample after the request. The feedback capture starts a programmable number of
+       observation samples after the request arrives (16-bit counter). The lag search covers only the
+       synchroniser's one sample either way.
+     - ``workload`` with the PA model at a loop delay of several hundred samples; the pass result is checked
+       against the testbench's own pass reference. Unit test ``capture`` (loop delay).
+   * - R2
+     - The obs gate's enable synchroniser was clocked behind the obs gate, so after the first receive slot the
+       gate could never reopen.
+     - high
+     - clk_obs splits at its entry into an ungated branch (reset and enable synchronisers) and the gated branch.
+       An obs reset opens the gate.
+     - ``slots`` (two receive slots in a row, then a capture and a pass), ``resets`` (obs reset during a receive
+       slot).
+   * - R3
+     - A clk_obs reset alone left the core's request high, and the obs side restarted the capture on it far out
+       of line.
+     - high
+     - After its own reset each receiving side ignores a request that is already high until it has seen it low.
+       The core abandons a capture with no acknowledge within a bound and retries. The ring crossing follows the
+       same rule after a core reset.
+     - ``resets`` (obs reset in mid-capture, core reset during a ring access). Unit tests ``capture`` and
+       ``controller``.
+   * - R4
+     - The controller's ungated branch was not balanced against the gated regions, which put its leaves 107 to
+       140 ps early against 80 ps of skew.
+     - high
+     - A fifth trunk leg of matched delay (an ICG with a register-held enable) clocks the controller and the
+       slot-strobe port registers. The trees below all five legs are balanced.
+     - Own clock script on the routed design (not yet run: the design is placed, not routed).
+   * - R5
+     - The interpolator and modulator strip drawn level with the keep-out would start at 70 to 76% density.
+     - high
+     - The mod region is at least 50 um tall and rises above the keep-out.
+     - Floorplan run: per-region density at placement and the layout picture.
+   * - R6
+     - At three lanes each shadow table needs its port every cycle, but the predistorter's fixed slot left three
+       in four.
+     - medium
+     - Only the active copy reserves the predistorter's slot. The shadow gives every slot to the pass.
+     - ``workload`` figure ``adapt_cycles`` at the chosen lane count; unit test ``adaptation`` at one, two and
+       three lanes.
+   * - R7
+     - A ring access to a table or capture in a receive slot waited behind a closed gate, so the node's one
+       outstanding request was held for the slot.
+     - medium
+     - Such an access, and a ring access to a shadow table during a refresh or a pass, answers busy at once. The
+       time-out remains for a core in reset.
+     - ``ring`` (accesses in receive slots and during a pass).
+   * - R8
+     - The guard delayed ``bb_ready`` at the start of a transmit slot but not at its end, so samples were
+       stranded in the deframer at every receive strobe.
+     - medium
+     - ``bb_ready`` is high over the transmit slot shifted by the guard, so each slot accepts exactly its length
+       in samples.
+     - ``slots`` (accepted samples per slot over several slots).
+   * - R9
+     - Four reference macros side by side did not fit the capture column.
+     - medium
+     - The capture region is about 70 um wide, with the feedback macros in a row and the reference macros as two
+       facing pairs below.
+     - Floorplan run: macro placement legal, floorplan check, layout picture.
+   * - R10
+     - Ordinary tree synthesis puts the 14 SRAM clock pins on a macro tree about 150 ps before their flops.
+     - medium
+     - SRAM clock pins are taken off before tree synthesis and joined to their region's register tree after.
+     - Own clock script (not yet run: the design is placed, not routed).
+   * - R11
+     - The pass at samples 0 to 2 and 1,023 read samples outside the capture.
+     - low
+     - The pass runs over samples 3 to 1,022, which also keeps every lag of the search inside the capture.
+     - Unit test ``adaptation`` against the model with extreme edge samples; ``workload``.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The controller leg's enable was a register held at 1 behind its own gate. Powered up at 0, or left at 0
+       by scan, it closes the leg for good, and the synchronous reset cannot reach it.
+     - high
+     - The enable is a kept, non-scan flop that ``rst_core_n`` sets asynchronously.
+     - ``resets`` (core reset from a random start state) and the four-state reset simulation (not yet written).
+   * - S2
+     - A feedback capture abandoned at the end of a slot resumed in the next slot and answered the next request
+       with a buffer that was mostly old.
+     - high
+     - A low request cancels the obs-side capture and clears its counters. The core raises a new request only
+       after it has seen the synchronised idle status from the obs side with the obs gate open.
+     - Unit test ``capture`` (cancel and re-request); ``slots``.
+   * - S3
+     - The lag search took the largest raw correlation, so a rising envelope selected +1 and a falling one -1
+       on perfectly aligned data.
+     - high
+     - The search compares normalised correlations, C(l) squared over the feedback energy at that lag, by cross
+       multiplication.
+     - Unit test ``adaptation`` (rising and falling envelopes).
+   * - S4
+     - Pulses between the ungated controller and the gated regions were lost when the gates closed and repeated
+       when one was frozen high.
+     - high
+     - Every command and completion between the controller and a gated region is a level request and
+       acknowledge, each held until answered and acted on once.
+     - Unit test ``controller`` (gate closure in every cycle of an exchange); ``slots``.
+
+Smaller points
+--------------
+
+The plan states these, and the specification carries them. The slot-strobe registers are ungated. A capture is
+never armed while an update waits for its swap. The shadow update saturates. ``bb_ready`` falls at once on
+``rst_core_n``. The drain freezes the modulator loops and does not clear them. A transmit strobe during the drain
+cancels it. A capture request waits for the obs gate to open. The ring node resynchronises to a packet gap after
+its reset.
+
+Left to the specification by the review and settled there: the mixer's negation of the most negative value
+(outputs saturate at plus and minus 2,047, so negation never wraps), the feedback gain (the observation link
+delivers samples at the reference scale, and the block applies no gain before indexing), the whole-sample
+resolution of the lag search, and the feedback macros' write masks (driven all ones).

@@ -1,0 +1,33 @@
+source flow/setup.tcl
+load_stage 2_floorplan
+set reports $build/reports
+file mkdir $reports
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density 0.60
+
+# DESIGN REPAIR
+estimate_parasitics -placement
+repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
+repair_design
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_supplies
+
+# REPORTS
+estimate_parasitics -placement
+report_design_area > $reports/3_place_area.txt
+report_tns > $reports/3_place_timing.txt
+report_wns >> $reports/3_place_timing.txt
+report_worst_slack -max >> $reports/3_place_timing.txt
+report_worst_slack -min >> $reports/3_place_timing.txt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 >> $reports/3_place_timing.txt
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $reports/3_place_timing.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/3_place_timing.txt
+
+save_stage 3_place

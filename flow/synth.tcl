@@ -1,0 +1,116 @@
+yosys -import
+
+set design $::env(DESIGN)
+set build $::env(BUILD)
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+
+# LIBRARIES
+# Slow corner, LVT first so that flops come from LVT. ABC reads no gzip, so the views are unpacked into the build.
+file mkdir $build/lib
+set cell_libs {}
+foreach vt {LVT RVT SLVT} {
+  foreach pattern [list "asap7sc7p5t_*_${vt}_SS_nldm_*.lib*"] {
+    foreach source [lsort [glob $lib_dir/$pattern]] {
+      if {[string match *DFFHQN*V* $source]} continue
+      set target $build/lib/[file rootname [file tail $source]]
+      if {[file extension $source] eq ".gz"} {
+        exec gzip -dc $source > $target
+      } else {
+        file copy -force $source [set target $build/lib/[file tail $source]]
+      }
+      lappend cell_libs $target
+    }
+  }
+}
+set flop_lib [lsearch -inline -glob $cell_libs *SEQ_LVT_SS*]
+
+set macros {fakeram7_256x32 fakeram7_128x64 fakeregfile_128x64}
+set macro_libs {}
+foreach macro $macros {
+  lappend macro_libs $lib_dir/$macro.lib
+}
+
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DHL* DLL*}
+set dont_use_args {}
+foreach pattern $dont_use {
+  lappend dont_use_args -dont_use $pattern
+}
+
+foreach lib [concat $cell_libs $macro_libs] {
+  read_liberty -overwrite -setattr liberty_cell -lib $lib
+}
+
+# SOURCES
+# A unit that has no file in rtl/ yet is taken from the scratch folder, when one is given.
+set sources [lsort [glob rtl/*.sv]]
+set package [lsearch -inline -glob $sources *_pkg.sv]
+set sources [concat [list $package] [lsearch -all -inline -not -exact $sources $package]]
+if {[info exists ::env(SCRATCH_RTL)] && $::env(SCRATCH_RTL) ne ""} {
+  foreach stand_in [lsort [glob -nocomplain $::env(SCRATCH_RTL)/*.sv]] {
+    if {![file exists rtl/[file tail $stand_in]]} {
+      puts "synth: stand-in [file tail $stand_in]"
+      lappend sources $stand_in
+    }
+  }
+}
+
+set blackboxes {}
+foreach macro $macros {
+  lappend blackboxes --blackboxed-module $macro
+}
+read_slang -D SYNTHESIS --ignore-assertions --top $design {*}$blackboxes {*}$sources
+setattr -unset init
+
+hierarchy -check -top $design
+
+# A register whose output the RTL marks keep stays a register. The leg enable's flop always holds 1 and
+# would fold into a constant, and the timer passes no rising edge through a clock gate whose enable is
+# constant, so the controller would go untimed.
+setattr -set keep 1 {w:* a:keep %i %ci1 t:$*dff* %i}
+select -assert-min 1 {t:$*dff* a:keep %i}
+
+# GENERIC SYNTHESIS
+# The stock adder map and ABC's generic pass give slow adders at this size, so both are left out.
+synth -top $design -flatten -noabc -run :fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+synth -top $design -noabc -run fine: -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+chformal -remove
+opt -purge
+
+# Registers take the names of their outputs, so that equivalence and scan find them.
+splitnets
+yosys rename -wire {t:$_*DFF*}
+
+# MAPPING
+dfflibmap -liberty $flop_lib {*}$dont_use_args
+opt
+
+setundef -zero
+
+set constraints $build/abc.constr
+set channel [open $constraints w]
+puts $channel "set_driving_cell BUFx2_ASAP7_75t_L"
+puts $channel "set_load 3.898"
+close $channel
+
+set liberty_args {}
+foreach lib $cell_libs {
+  lappend liberty_args -liberty $lib
+}
+abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$liberty_args {*}$dont_use_args -constr $constraints -D 941
+
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
+insbuf -buf BUFx2_ASAP7_75t_L A Y
+
+# REPORTS
+file mkdir $build/reports
+tee -o $build/reports/synth_check.txt check
+set stat_args $liberty_args
+foreach lib $macro_libs {
+  lappend stat_args -liberty $lib
+}
+tee -o $build/reports/synth_stat.txt stat {*}$stat_args
+check -assert -mapped
+
+write_verilog -noexpr -nohex -nodec $build/1_synth.v

@@ -1,0 +1,171 @@
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import adaptation  # noqa: E402
+import controller  # noqa: E402
+import interpolator  # noqa: E402
+import modulator  # noqa: E402
+import predistorter  # noqa: E402
+
+# TIMING
+RESET_SYNC_EDGES = 2          # rst_core_n release to the first edge out of reset
+PD_LATENCY = getattr(predistorter, "LATENCY", None)
+INIT_LATENCY = 260            # any value past the first transmit strobe gives the same ports
+SER_RESET = modulator.SER_IDLE
+
+
+# SCHEDULE
+
+class Schedule:
+    """Port stimulus by model cycle: slot strobes and the deframer's willingness to send."""
+
+    def __init__(self):
+        self.strobes = {}
+        self.supply = {}
+
+    def strobe(self, cycle, transmit):
+        self.strobes[int(cycle)] = int(transmit)
+
+    def supply_from(self, cycle, value):
+        self.supply[int(cycle)] = int(value)
+
+    def words(self):
+        """Schedule file entries {type, value, cycle}: type 1 strobe, type 2 supply."""
+        entries = []
+        for cycle, transmit in self.strobes.items():
+            entries.append((cycle, (1 << 28) | (transmit << 24) | cycle))
+        for cycle, value in self.supply.items():
+            entries.append((cycle, (2 << 28) | (value << 24) | cycle))
+        return [word for _, word in sorted(entries)]
+
+
+# CHAIN
+
+def run_chain(samples, schedule, cycles, tables=None, init_latency=INIT_LATENCY, pd_latency=PD_LATENCY):
+    """Ports of the chain for each model cycle from the first cycle out of reset.
+
+    samples are (i, q) pairs in order of delivery, tables the three active tables (unity tap 0 by
+    default). Returns bb_ready and ser_data per cycle, the cycles in which a sample was accepted,
+    and the streams x, z and u of the gated regions.
+    """
+    if pd_latency is None:
+        raise RuntimeError("the predistorter model gives no x_valid to z_valid latency")
+    if tables is None:
+        tables = predistorter.active_tables(predistorter.init_tables(), 0)
+
+    sequencer = controller.SlotSequencer()
+    responder = controller.InitResponder(init_latency)
+    ingress = predistorter.Ingress()
+
+    ready = np.zeros(cycles, dtype=np.int64)
+    gates = np.zeros(cycles, dtype=np.int64)
+    accepted = []
+    running_idle = []
+    x_stream = []
+    pointer = 0
+    supply = 0
+    for cycle in range(cycles):
+        bb_slot = 0
+        bb_slot_tx = 0
+        if cycle in schedule.strobes:
+            bb_slot = 1
+            bb_slot_tx = schedule.strobes[cycle]
+        if cycle in schedule.supply:
+            supply = schedule.supply[cycle]
+        offered = supply and pointer < len(samples)
+        sample = samples[pointer] if pointer < len(samples) else (0, 0)
+
+        outputs = sequencer.outputs()
+        gates[cycle] = outputs["gates"]
+        ready[cycle] = int(ingress.ready)
+        if outputs["gates"]:
+            _, _, x_valid, x, _ = ingress.step(offered, sample, outputs["window"])
+            running_idle.append(outputs["ser_idle"])
+            if x_valid:
+                x_stream.append(x)
+        if offered and ready[cycle]:
+            if not outputs["gates"]:
+                raise RuntimeError(f"sample accepted behind a closed gate in cycle {cycle}")
+            accepted.append(cycle)
+            pointer += 1
+
+        init_req = sequencer.init_req
+        init_ack = responder.ack
+        sequencer.step(bb_slot, bb_slot_tx, init_ack)
+        responder.step(init_req, outputs["gates"], 1)
+
+    # gated regions, in running cycles
+    running = len(running_idle)
+    z_stream = predistorter.pd_output(x_stream, tables)
+    z_i = np.array([z[0] for z in z_stream], dtype=np.int64)
+    z_q = np.array([z[1] for z in z_stream], dtype=np.int64)
+    rows = interpolator.interpolate(z_i, z_q)
+    offset = pd_latency + interpolator.LATENCY
+    groups = np.zeros((running, interpolator.PHASES), dtype=np.int64)
+    count = max(0, min(running - offset, len(rows)))
+    groups[offset:offset + count] = rows[:count]
+    running_ser = modulator.modulate([list(row) for row in groups], running_idle)
+
+    # back to port cycles; the port register holds while its gate is closed
+    ser = np.zeros(cycles, dtype=np.int64)
+    edges = 0
+    for cycle in range(cycles):
+        ser[cycle] = running_ser[edges - 1] if edges > 0 else SER_RESET
+        if gates[cycle]:
+            edges += 1
+
+    return {
+        "bb_ready": ready,
+        "ser_data": ser,
+        "gates": gates,
+        "accepted": accepted,
+        "x": x_stream,
+        "z": z_stream,
+        "u": groups,
+    }
+
+
+def accepted_per_slot(schedule, accepted):
+    """Samples accepted from each transmit strobe up to the next transmit strobe."""
+    transmit = sorted(cycle for cycle, tx in schedule.strobes.items() if tx)
+    counts = []
+    for k, start in enumerate(transmit):
+        end = transmit[k + 1] if k + 1 < len(transmit) else float("inf")
+        counts.append(sum(1 for cycle in accepted if start <= cycle < end))
+    return transmit, counts
+
+
+def slot_lengths(schedule):
+    """Length in cycles of each transmit slot, to the next strobe."""
+    strobes = sorted(schedule.strobes.items())
+    lengths = []
+    for k, (cycle, tx) in enumerate(strobes):
+        if tx and k + 1 < len(strobes):
+            lengths.append(strobes[k + 1][0] - cycle)
+    return lengths
+
+
+# ADAPTATION
+
+def adapt(z, y, active, mu_shift):
+    """Lag, updated shadow tables and pass_error of one pass after a refresh."""
+    return adaptation.adaptation(z, y, active, adaptation.refresh(active), mu_shift)
+
+
+# PA
+
+def pa(sample, compression, phase_slope):
+    """PA model of the testbench: gain and phase follow |z|^2 / 2^15, integer arithmetic."""
+    z_i, z_q = int(sample[0]), int(sample[1])
+    power = (z_i * z_i + z_q * z_q) >> 15
+    gain = 16384 - ((power * compression) >> 15)
+    angle = (power * phase_slope) >> 15
+    cosine = 16384 - ((angle * angle) >> 15)
+    gain_i = (gain * cosine) >> 14
+    gain_q = (gain * angle) >> 14
+    return (predistorter.sat16(predistorter.round14(z_i * gain_i - z_q * gain_q)),
+            predistorter.sat16(predistorter.round14(z_i * gain_q + z_q * gain_i)))
