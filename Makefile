@@ -4,8 +4,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 BUILD ?= build/$(DESIGN)
 LOGS := $(BUILD)/logs
 STAMPS := $(BUILD)/stamps
-SCRATCH_RTL ?=
-export DESIGN FLOW_HOME PLATFORM_DIR BUILD SCRATCH_RTL
+export DESIGN FLOW_HOME PLATFORM_DIR BUILD
 
 YOSYS ?= yosys
 OPENROAD ?= openroad -no_init -exit -threads 4
@@ -14,7 +13,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 SDC := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
 SETUP := flow/setup.tcl
 
-.PHONY: all synth floorplan place cts route finish check clean FORCE
+.PHONY: all synth floorplan place cts route finish check test-floorplan clean FORCE
 all: place
 
 # INPUT STAMPS
@@ -25,9 +24,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
-SCRATCH := $(if $(SCRATCH_RTL),$(wildcard $(SCRATCH_RTL)/*.sv))
-
-$(STAMPS)/synth.md5: $(RTL) $(SCRATCH) flow/synth.tcl FORCE
+$(STAMPS)/synth.md5: $(RTL) flow/synth.tcl flow/keep_flop.v FORCE
 	$(stamp)
 $(STAMPS)/outline.md5: $(SETUP) flow/floorplan.tcl flow/scan_replace.tcl $(SDC) FORCE
 	$(stamp)
@@ -37,8 +34,14 @@ $(STAMPS)/pins.md5: $(SETUP) flow/pins.tcl FORCE
 	$(stamp)
 $(STAMPS)/grid.md5: $(SETUP) flow/power.tcl FORCE
 	$(stamp)
-$(STAMPS)/place.md5: $(SETUP) flow/place.tcl FORCE
+$(STAMPS)/place.md5: $(SETUP) flow/place.tcl flow/scan_stitch.tcl FORCE
 	$(stamp)
+
+# Runs one OpenROAD stage script with its log, and shows the log's end when it fails.
+define openroad_stage
+	@mkdir -p $(LOGS)
+	$(OPENROAD) flow/$(1).tcl > $(LOGS)/$(2).log 2>&1 || (tail -20 $(LOGS)/$(2).log; exit 1)
+endef
 
 # SYNTHESIS
 synth: $(BUILD)/1_synth.v
@@ -51,22 +54,22 @@ $(BUILD)/1_synth.v: $(STAMPS)/synth.md5
 floorplan: $(BUILD)/2_floorplan.odb
 
 $(BUILD)/2_1_outline.odb: $(BUILD)/1_synth.v $(STAMPS)/outline.md5
-	$(OPENROAD) flow/floorplan.tcl > $(LOGS)/2_1_outline.log 2>&1 || (tail -20 $(LOGS)/2_1_outline.log; exit 1)
+	$(call openroad_stage,floorplan,2_1_outline)
 
 $(BUILD)/2_2_macros.odb: $(BUILD)/2_1_outline.odb $(STAMPS)/macros.md5
-	$(OPENROAD) flow/macros.tcl > $(LOGS)/2_2_macros.log 2>&1 || (tail -20 $(LOGS)/2_2_macros.log; exit 1)
+	$(call openroad_stage,macros,2_2_macros)
 
 $(BUILD)/2_3_pins.odb: $(BUILD)/2_2_macros.odb $(STAMPS)/pins.md5
-	$(OPENROAD) flow/pins.tcl > $(LOGS)/2_3_pins.log 2>&1 || (tail -20 $(LOGS)/2_3_pins.log; exit 1)
+	$(call openroad_stage,pins,2_3_pins)
 
 $(BUILD)/2_floorplan.odb: $(BUILD)/2_3_pins.odb $(STAMPS)/grid.md5
-	$(OPENROAD) flow/power.tcl > $(LOGS)/2_4_power.log 2>&1 || (tail -20 $(LOGS)/2_4_power.log; exit 1)
+	$(call openroad_stage,power,2_4_power)
 
 # PLACEMENT
 place: $(BUILD)/3_place.odb
 
 $(BUILD)/3_place.odb: $(BUILD)/2_floorplan.odb $(STAMPS)/place.md5
-	$(OPENROAD) flow/place.tcl > $(LOGS)/3_place.log 2>&1 || (tail -20 $(LOGS)/3_place.log; exit 1)
+	$(call openroad_stage,place,3_place)
 
 # LATER STAGES
 cts route finish:
@@ -75,7 +78,10 @@ cts route finish:
 
 # CHECKS
 check: $(BUILD)/3_place.odb
-	$(OPENROAD) -python scripts/check_floorplan.py $(BUILD)/3_place.odb
+	openroad -python -exit scripts/check_floorplan.py $(BUILD)/3_place.odb
+
+test-floorplan: $(BUILD)/3_place.odb
+	tests/cases/floorplan_rotated_macro/run.sh $(BUILD)/3_place.odb
 
 clean:
 	rm -rf $(BUILD)

@@ -27,30 +27,18 @@ set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
-# DEFRAMER, CLK_CORE
-set deframer [at_mean_arrival clk_core]
-set deframer_inputs [get_ports {bb_i[*] bb_q[*] bb_valid bb_slot bb_slot_tx}]
-set_input_delay {*}$deframer -max 470 $deframer_inputs
-set_input_delay {*}$deframer -min 0 $deframer_inputs
-set_output_delay {*}$deframer -max 470 [get_ports bb_ready]
-set_output_delay {*}$deframer -min 0 [get_ports bb_ready]
-
-# SERIALIZER, CLK_CORE
-set serializer [at_mean_arrival clk_core]
-set_output_delay {*}$serializer -max 330 [get_ports {ser_data[*]}]
-set_output_delay {*}$serializer -min 0 [get_ports {ser_data[*]}]
-
-# OBSERVATION LINK, CLK_OBS
-set observation [at_mean_arrival clk_obs]
-set_input_delay {*}$observation -max 1700 [get_ports {obs_data[*] obs_valid}]
-set_input_delay {*}$observation -min 0 [get_ports {obs_data[*] obs_valid}]
-
-# REGISTER RING, CLK_RING
-set ring [at_mean_arrival clk_ring]
-set_input_delay {*}$ring -max 5000 [get_ports {ring_in_data[*] ring_in_valid}]
-set_input_delay {*}$ring -min 0 [get_ports {ring_in_data[*] ring_in_valid}]
-set_output_delay {*}$ring -max 5000 [get_ports {ring_out_data[*] ring_out_valid}]
-set_output_delay {*}$ring -min 0 [get_ports {ring_out_data[*] ring_out_valid}]
+# FUNCTIONAL PORTS
+# While the chains shift, the functional inputs are held and the functional outputs are not read, so each
+# is bounded like an asynchronous port.
+set functional_inputs [get_ports {bb_i[*] bb_q[*] bb_valid bb_slot bb_slot_tx obs_data[*] obs_valid ring_in_data[*] ring_in_valid}]
+set functional_outputs [get_ports {bb_ready ser_data[*] ring_out_data[*] ring_out_valid}]
+set_max_delay 940 -ignore_clock_latency -from $functional_inputs
+# Held functional input, no hold check.
+set_false_path -hold -from $functional_inputs
+# Unread functional output, bounded like an asynchronous output.
+set_max_delay 940 -ignore_clock_latency -to $functional_outputs
+# Unread functional output, no hold check.
+set_false_path -hold -to $functional_outputs
 
 # RESETS
 # Each reset input asserts asynchronously and is released through its own synchroniser, so it is bounded

@@ -135,6 +135,36 @@ Second review
        acknowledge, each held until answered and acted on once.
      - Unit test ``controller`` (gate closure in every cycle of an exchange); ``slots``.
 
+Findings from the first implementation
+--------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S5
+     - The block-parallel modulator (32 kept and 8 overlap samples) gives 19.3 dB of in-band SQNR for a
+       full-scale tone, against 46.7 dB for one serial loop. Each block starts from a state unrelated to the
+       end of the block before it, and with the noise zeros exactly at fs/4 the loop never forgets it.
+     - high
+     - None yet. Longer overlap does not help and each doubling of the block gives about 3 dB, so a fix
+       changes the architecture (block length, loop or a state hand-over between sub-modulators) and needs
+       its own review.
+     - ``python3 model/sqnr.py``; open.
+   * - S6
+     - The first synthesis counts 79,162 cells at one lane against the planned 48,000. A complex multiplier
+       maps to about 8,000 cells, and the plan counted 5,500 for a whole lane.
+     - medium
+     - ``ADAPT_LANES`` is 1, the count nearest the plan, within the ceiling of 96,000. A three-product
+       complex multiplier and a dedicated squarer in the energy unit would save cells without a change of
+       function.
+     - Synthesis report; open.
+
 Smaller points
 --------------
 

@@ -206,10 +206,12 @@ modulator output again from t + 9. A receive strobe without a transmit slot befo
 nothing at the ports.
 
 The chain latency from an accepted sample to its bits on ``ser_data`` is the sum of the
-latencies given in the sections Ingress, Predistorter, Interpolator and Modulator.
+latencies given in Tables region (sections Ingress and Predistorter), Interpolator and
+Modulator.
 
 After a core reset the chain runs with the window low while the gain tables are initialised
-(about 256 cycles, given in the section Predistorter), then drains for D cycles and stops,
+(257 cycles from the request, given in Tables region, section Initialisation), then drains for
+D cycles and stops,
 unless a transmit strobe comes first. ``ser_data`` is 0x55 from cycle 1 after the reset until
 the first window, and its value during the reset is the modulator's reset value. The
 predistorter passes samples unchanged until the init has finished.
@@ -263,9 +265,9 @@ and every other response two.
 - A response waits for a gap in the forwarded traffic.
 - An unknown op or a request of the wrong length answers error.
 - A new request for the node while one is outstanding answers busy.
-- An access that the core does not answer within the ring node's time-out, given in the
-  section Ring node, answers error. This happens only while the core is in reset, or across a
-  core reset.
+- An access that the core does not answer within the ring node's time-out of 1,024 clk_ring
+  cycles (Ring node, section Time-out) answers error. This happens only while the core is in
+  reset, or across a core reset.
 
 The core answers each access with the status from the register map below. Register accesses
 are answered in any slot. Table and capture accesses are answered busy from the first drain
@@ -466,8 +468,8 @@ input, and the observation side ignores ``obs_valid``.
        and retried. Captured samples are kept. Ring: none.
    * - ``rst_ring_n``
      - The node drops its input and, after the reset, waits for a cycle with
-       ``ring_in_valid`` low and for the core's acknowledge to be low before it takes a
-       request.
+       ``ring_in_valid`` low before it parses again. It sends no request to the core until one
+       time-out has passed and the core's acknowledge is low.
      - Core: an access in progress is completed (a write is performed) and its response is
        dropped once the core sees the request low. Observation side: none.
 

@@ -6,10 +6,14 @@ file mkdir $reports
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density 0.60
 
+# SCAN CHAINS
+source flow/scan_stitch.tcl
+check_constraints
+
 # DESIGN REPAIR
-estimate_parasitics -placement
 repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
+estimate_parasitics -placement
 repair_design
 
 # DETAILED PLACEMENT

@@ -63,17 +63,33 @@ proc read_constraints {file} {
   }
 }
 
-# Unconstrained endpoints and registers without a clock stop the flow.
+# Unconstrained endpoints and registers without a clock stop the flow. OpenSTA also lists an endpoint
+# that only a set_max_delay from an unclocked port reaches, such as the first SI of a chain, and such an
+# endpoint is kept when the bound times a path to it.
 proc check_constraints {} {
-  set problems [sta::check_timing_cmd 0 0 0 1 1 0 0]
-  foreach problem $problems {
-    puts "constraints: [lindex $problem 0]"
-    foreach object [lrange $problem 1 20] {
-      puts "  $object"
+  set failures 0
+  foreach problem [sta::check_timing_cmd 0 0 0 1 1 0 0] {
+    set open {}
+    foreach name [lrange $problem 1 end] {
+      set object [get_pins -quiet $name]
+      if {![llength $object]} {
+        set object [get_ports -quiet $name]
+      }
+      if {![string match "*unconstrained endpoint*" [lindex $problem 0]]
+          || ![llength [find_timing_paths -to $object -path_delay max]]} {
+        lappend open $name
+      }
+    }
+    if {[llength $open]} {
+      puts "constraints: [lindex $problem 0]"
+      foreach name [lrange $open 0 19] {
+        puts "  $name"
+      }
+      incr failures [llength $open]
     }
   }
-  if {[llength $problems]} {
-    error "constraints: [llength $problems] kinds of unconstrained timing"
+  if {$failures} {
+    error "constraints: $failures endpoints or registers untimed"
   }
 }
 

@@ -9,17 +9,15 @@ set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 file mkdir $build/lib
 set cell_libs {}
 foreach vt {LVT RVT SLVT} {
-  foreach pattern [list "asap7sc7p5t_*_${vt}_SS_nldm_*.lib*"] {
-    foreach source [lsort [glob $lib_dir/$pattern]] {
-      if {[string match *DFFHQN*V* $source]} continue
-      set target $build/lib/[file rootname [file tail $source]]
-      if {[file extension $source] eq ".gz"} {
-        exec gzip -dc $source > $target
-      } else {
-        file copy -force $source [set target $build/lib/[file tail $source]]
-      }
-      lappend cell_libs $target
+  foreach source [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_SS_nldm_*.lib*]] {
+    if {[string match *DFFHQN*V* $source]} continue
+    set target $build/lib/[file tail [regsub {\.gz$} $source {}]]
+    if {[string match *.gz $source]} {
+      exec gzip -dc $source > $target
+    } else {
+      file copy -force $source $target
     }
+    lappend cell_libs $target
   }
 }
 set flop_lib [lsearch -inline -glob $cell_libs *SEQ_LVT_SS*]
@@ -30,6 +28,8 @@ foreach macro $macros {
   lappend macro_libs $lib_dir/$macro.lib
 }
 
+# DONT USE
+# DFFHQx4 has no scan twin, and scan and clock gate cells enter only by hand.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DHL* DLL*}
 set dont_use_args {}
 foreach pattern $dont_use {
@@ -41,18 +41,9 @@ foreach lib [concat $cell_libs $macro_libs] {
 }
 
 # SOURCES
-# A unit that has no file in rtl/ yet is taken from the scratch folder, when one is given.
 set sources [lsort [glob rtl/*.sv]]
 set package [lsearch -inline -glob $sources *_pkg.sv]
 set sources [concat [list $package] [lsearch -all -inline -not -exact $sources $package]]
-if {[info exists ::env(SCRATCH_RTL)] && $::env(SCRATCH_RTL) ne ""} {
-  foreach stand_in [lsort [glob -nocomplain $::env(SCRATCH_RTL)/*.sv]] {
-    if {![file exists rtl/[file tail $stand_in]]} {
-      puts "synth: stand-in [file tail $stand_in]"
-      lappend sources $stand_in
-    }
-  }
-}
 
 set blackboxes {}
 foreach macro $macros {
@@ -63,11 +54,15 @@ setattr -unset init
 
 hierarchy -check -top $design
 
-# A register whose output the RTL marks keep stays a register. The leg enable's flop always holds 1 and
-# would fold into a constant, and the timer passes no rising edge through a clock gate whose enable is
-# constant, so the controller would go untimed.
-setattr -set keep 1 {w:* a:keep %i %ci1 t:$*dff* %i}
-select -assert-min 1 {t:$*dff* a:keep %i}
+# A register whose output the RTL marks keep is mapped to its flop here, before any optimisation. The leg
+# enable's flop always holds 1 and would fold into a constant even with keep set, and the timer passes no
+# rising edge through a clock gate whose enable is constant, so the controller would go untimed.
+select -set kept w:* a:keep %i %ci1 {t:$*dff*} %i
+select -assert-min 1 @kept
+opt_dff -keepdc @kept
+simplemap @kept
+techmap -map flow/keep_flop.v w:* a:keep %i %ci1
+select -assert-none w:* a:keep %i %ci1 {t:$_*DFF*} %i
 
 # GENERIC SYNTHESIS
 # The stock adder map and ABC's generic pass give slow adders at this size, so both are left out.

@@ -1,10 +1,4 @@
-"""Cycle model of the controller's slot sequencer.
-
-Cycle c runs from clock edge c to edge c + 1. A register's value in cycle c is the one it
-took at edge c, and an input given for cycle c is sampled at edge c + 1. A gated region's
-registers take a new value at the end of cycle c exactly when gate_en is high in cycle c.
-"""
-
+# Equal to the localparams of dpd_slot_sequencer, which the unit test checks.
 GUARD = 8
 DRAIN_CYCLES = 192
 
@@ -147,8 +141,10 @@ def run(stimulus, init_latency, guard=GUARD, drain_cycles=DRAIN_CYCLES):
     """Return the sequencer outputs for each cycle.
 
     stimulus is a list of (rst_n, bb_slot, bb_slot_tx) per cycle, cycle 0 being the first
-    cycle after a reset. init_latency is the number of clocked cycles that the table block
-    takes from seeing init_req to raising init_ack.
+    cycle after a reset. An output of cycle c is the register value taken at edge c, and the
+    inputs of cycle c are sampled at edge c + 1. A gated region's registers take a new value
+    at the end of cycle c exactly when "gates" is 1 in cycle c. init_latency is the number of
+    clocked cycles that the table block takes from seeing init_req to raising init_ack.
     """
     sequencer = SlotSequencer(guard, drain_cycles)
     responder = InitResponder(init_latency)

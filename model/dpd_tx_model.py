@@ -21,11 +21,16 @@ SER_RESET = modulator.SER_IDLE
 # SCHEDULE
 
 class Schedule:
-    """Port stimulus by model cycle: slot strobes and the deframer's willingness to send."""
+    """Port stimulus by model cycle: slot strobes and the deframer's willingness to send.
 
-    def __init__(self):
+    A paced deframer offers a sample no earlier than four cycles after its last transfer, as a
+    fronthaul source at the sample rate does; otherwise it offers one in every cycle.
+    """
+
+    def __init__(self, paced=True):
         self.strobes = {}
         self.supply = {}
+        self.paced = paced
 
     def strobe(self, cycle, transmit):
         self.strobes[int(cycle)] = int(transmit)
@@ -34,8 +39,8 @@ class Schedule:
         self.supply[int(cycle)] = int(value)
 
     def words(self):
-        """Schedule file entries {type, value, cycle}: type 1 strobe, type 2 supply."""
-        entries = []
+        """Schedule file entries {type, value, cycle}: type 1 strobe, 2 supply, 3 pacing."""
+        entries = [(-1, (3 << 28) | (int(self.paced) << 24))]
         for cycle, transmit in self.strobes.items():
             entries.append((cycle, (1 << 28) | (transmit << 24) | cycle))
         for cycle, value in self.supply.items():
@@ -68,6 +73,7 @@ def run_chain(samples, schedule, cycles, tables=None, init_latency=INIT_LATENCY,
     x_stream = []
     pointer = 0
     supply = 0
+    last_accept = None
     for cycle in range(cycles):
         bb_slot = 0
         bb_slot_tx = 0
@@ -77,6 +83,8 @@ def run_chain(samples, schedule, cycles, tables=None, init_latency=INIT_LATENCY,
         if cycle in schedule.supply:
             supply = schedule.supply[cycle]
         offered = supply and pointer < len(samples)
+        if schedule.paced and last_accept is not None and cycle - last_accept < 4:
+            offered = False
         sample = samples[pointer] if pointer < len(samples) else (0, 0)
 
         outputs = sequencer.outputs()
@@ -91,6 +99,7 @@ def run_chain(samples, schedule, cycles, tables=None, init_latency=INIT_LATENCY,
             if not outputs["gates"]:
                 raise RuntimeError(f"sample accepted behind a closed gate in cycle {cycle}")
             accepted.append(cycle)
+            last_accept = cycle
             pointer += 1
 
         init_req = sequencer.init_req

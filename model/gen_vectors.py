@@ -95,7 +95,8 @@ def write_case(name, samples, schedule, cycles, tables=None, table_writes=None, 
             if count * 4 != length:
                 print(f"{name}: the model accepts {count} samples in the transmit slot at {start} of {length} cycles")
 
-    words = [(int(r) << 8) | int(s) for r, s in zip(result["bb_ready"], result["ser_data"])]
+    words = [(int(g) << 9) | (int(r) << 8) | int(s)
+             for g, r, s in zip(result["gates"], result["bb_ready"], result["ser_data"])]
     write_words(ports, words, 3)
     print(f"{name}: {len(samples)} samples, {cycles} cycles, {len(result['accepted'])} accepted")
     return result
@@ -169,7 +170,7 @@ def fullscale_tables():
 
 def fullscale():
     samples, tables, writes = fullscale_tables()
-    schedule = chain.Schedule()
+    schedule = chain.Schedule(paced=False)
     schedule.strobe(4, 1)
     schedule.supply_from(FULLSCALE_SUPPLY, 1)
     result = write_case("fullscale", samples, schedule, FULLSCALE_SUPPLY + 4 * len(samples) + 400, tables, writes)

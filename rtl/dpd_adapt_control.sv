@@ -50,7 +50,7 @@ module dpd_adapt_control
   logic refresh_done;
 
   // TABLE INIT
-  // init_req leaves reset high: the table block leaves the same reset on the same edge.
+  // init_req leaves reset high, since the table block leaves the same reset on the same edge.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       init_req <= 1'b1;
@@ -79,8 +79,8 @@ module dpd_adapt_control
   // The refresh starts with a capture, or after it when an earlier acknowledge was still high.
   assign refresh_start = (step == STEP_CAPTURE) & (capture_running | capture_done) & ~refresh_done & ~refresh_req
                          & ~refresh_ack & ~table_claim;
-  assign pass_start = (step == STEP_CAPTURE) & capture_done & refresh_done & ~refresh_ack & capture_idle
-                      & adapt_enable & ~pass_ack & ~table_claim;
+  assign pass_start = (step == STEP_CAPTURE) & capture_done & refresh_done & capture_idle & adapt_enable
+                      & ~pass_ack & ~table_claim;
   assign pass_finish = (step == STEP_PASS) & pass_ack;
   assign swap_start = (step == STEP_READY) & slot_strobe & adapt_enable & ~swap_req & ~swap_ack;
   assign swap_finish = (step == STEP_READY) & swap_req & swap_ack;

@@ -1,4 +1,4 @@
-// Core end of the ring crossing: decode, busy and error decisions, and the table and capture accesses.
+// Core end of the ring crossing, with the decode, the busy and error decisions and the table and capture accesses.
 module dpd_ring_core_port
   import dpd_tx_pkg::*;
 (
@@ -46,8 +46,8 @@ module dpd_ring_core_port
 
   // REQUEST SYNCHRONISER
   // The synchroniser runs through the core reset, and armed copies its inverse in every reset
-  // cycle. A request that is high in the last reset cycle may have been served before the reset,
-  // so it is stale until seen low; one that rises later is served.
+  // cycle. A request still high in the last reset cycle may have been served before the reset,
+  // so it waits until it has been seen low. A request that rises later is served.
   logic request_sync;
   logic armed;
 
@@ -120,6 +120,16 @@ module dpd_ring_core_port
 
   assign lost_now = request_lost | ~request_sync;
 
+  port_state_t response_state;
+
+  always_comb begin
+    if (lost_now) begin
+      response_state = PORT_IDLE;
+    end else begin
+      response_state = PORT_RESPOND;
+    end
+  end
+
   assign register_index = access_addr[2:0];
   assign register_write = (state == PORT_DECODE) & ~decode_error & is_register & access_we;
   assign table_claim = ((state == PORT_DECODE) & is_table) | (state == PORT_TABLE);
@@ -140,7 +150,7 @@ module dpd_ring_core_port
         end
         PORT_DECODE: begin
           if (decode_error | decode_busy | is_register) begin
-            state <= lost_now ? PORT_IDLE : PORT_RESPOND;
+            state <= response_state;
             cr_ack <= ~lost_now;
           end else if (is_table) begin
             state <= PORT_TABLE;
@@ -150,7 +160,7 @@ module dpd_ring_core_port
         end
         PORT_TABLE: begin
           if (ring_tbl_req & ring_tbl_ack) begin
-            state <= lost_now ? PORT_IDLE : PORT_RESPOND;
+            state <= response_state;
             ring_tbl_req <= 1'b0;
             cr_ack <= ~lost_now;
           end else if (!ring_tbl_ack) begin
@@ -159,7 +169,7 @@ module dpd_ring_core_port
         end
         PORT_CAPTURE: begin
           if (ring_cap_req & ring_cap_ack) begin
-            state <= lost_now ? PORT_IDLE : PORT_RESPOND;
+            state <= response_state;
             ring_cap_req <= 1'b0;
             cr_ack <= ~lost_now;
           end else if (!ring_cap_ack) begin

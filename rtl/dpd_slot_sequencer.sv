@@ -1,4 +1,4 @@
-// Slot sequencer: slot strobes to the ingress window, the drain, the idle word and the region clock enables.
+// Slot sequencer turning the slot strobes into the window, the drain, the idle word and the region clock enables.
 module dpd_slot_sequencer
   import dpd_tx_pkg::*;
 (
@@ -143,11 +143,12 @@ module dpd_slot_sequencer
   // One register per gate with nothing after it. All open during reset, so that the
   // synchronous reset reaches every region.
   logic gates_next;
-  logic gate_tbl_q;
-  logic gate_mod_q;
-  logic gate_cap_q;
-  logic gate_adp_q;
-  logic gate_obs_q;
+  // One register for each gate, kept apart by synthesis, so that each one can be placed beside its gate.
+  (* keep *) logic gate_tbl_q;
+  (* keep *) logic gate_mod_q;
+  (* keep *) logic gate_cap_q;
+  (* keep *) logic gate_adp_q;
+  (* keep *) logic gate_obs_q;
 
   always_comb begin
     gates_next = gates_open;

@@ -2,7 +2,7 @@
 package dpd_tx_pkg;
 
   // SIZING
-  parameter int ADAPT_LANES = 2;                // complex MAC lanes in the adaptation, 1 to 3
+  parameter int ADAPT_LANES = 1;                // complex MAC lanes in the adaptation, 1 to 3
 
   // SAMPLES AND TABLES
   parameter int SAMPLE_W = 16;                  // baseband I and Q

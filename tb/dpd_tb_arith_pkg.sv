@@ -7,6 +7,13 @@ package dpd_tb_arith_pkg;
     logic signed [15:0] q;
   } sample_t;
 
+  // Ring packet as the bench sees it, byte 0 in bits 7:0.
+  typedef struct packed {
+    logic [127:0] bytes;
+    int           length;
+    longint       start_cycle;
+  } ring_packet_t;
+
   // SAMPLE ARITHMETIC
   function automatic logic signed [15:0] sat16(input longint value);
     if (value > 32767) begin

@@ -9,7 +9,7 @@ module dpd_tb_chain_check (
   localparam int MAX_CYCLES = 65536;
 
   // EXPECTED PORTS
-  // One word a core cycle from the release of rst_core_n: bit 8 bb_ready, bits 7:0 ser_data.
+  // One word a model cycle: bit 9 the gate enables, bit 8 bb_ready, bits 7:0 ser_data.
   logic [11:0] expected [MAX_CYCLES];
   int          length;
   bit          loaded;
@@ -91,6 +91,14 @@ module dpd_tb_chain_check (
       end
     end
   end
+
+  // Gate enables of the model in a model cycle, open beyond the vectors.
+  function automatic bit gates_open(input longint model_cycle);
+    if (!loaded || model_cycle < 0 || model_cycle >= length) begin
+      return 1'b1;
+    end
+    return expected[model_cycle][9];
+  endfunction
 
   function automatic int failures();
     return ser_mismatches + ready_mismatches;

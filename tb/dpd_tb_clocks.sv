@@ -10,7 +10,11 @@ module dpd_tb_clocks (
 );
 
   // PERIODS
+  // Half periods are whole picoseconds, the bench's time step, and clk_obs uses exactly four core
+  // half periods, so the two clocks never drift apart.
   realtime core_period = 0.941176ns;
+  realtime core_half;
+  realtime obs_half;
   realtime obs_period;
   realtime ring_period = 10.0ns;
   realtime obs_phase;
@@ -28,7 +32,10 @@ module dpd_tb_clocks (
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
-    obs_period = 4 * core_period;
+    core_half = $floor(core_period / 2.0 / 1ps + 0.5) * 1ps;
+    core_period = 2 * core_half;
+    obs_half = 4 * core_half;
+    obs_period = 2 * obs_half;
     obs_phase = ((seed * 7919) % 1000) * obs_period / 1000.0;
     ring_phase = ((seed * 104729) % 1000) * ring_period / 1000.0;
     if ($test$plusargs("obs_phase")) begin
@@ -36,30 +43,28 @@ module dpd_tb_clocks (
       void'($value$plusargs("obs_phase=%d", phase_permille));
       obs_phase = phase_permille * obs_period / 1000.0;
     end
-  end
 
-  // CLOCKS
-  initial begin
+    // CLOCKS
     clk_core = 1'b0;
-    forever begin
-      #(core_period / 2) clk_core = ~clk_core;
-    end
-  end
-
-  initial begin
     clk_obs = 1'b0;
-    #(obs_phase + 0.1ns);
-    forever begin
-      #(obs_period / 2) clk_obs = ~clk_obs;
-    end
-  end
-
-  initial begin
     clk_ring = 1'b0;
-    #(ring_phase + 0.2ns);
-    forever begin
-      #(ring_period / 2) clk_ring = ~clk_ring;
-    end
+    fork
+      forever begin
+        #(core_half) clk_core = ~clk_core;
+      end
+      begin
+        #(obs_phase + 0.1ns);
+        forever begin
+          #(obs_half) clk_obs = ~clk_obs;
+        end
+      end
+      begin
+        #(ring_phase + 0.2ns);
+        forever begin
+          #(ring_period / 2) clk_ring = ~clk_ring;
+        end
+      end
+    join
   end
 
   // RESETS

@@ -13,9 +13,11 @@ module dpd_tb_deframer (
 
   // SAMPLE SOURCE
   logic [31:0] samples [$];                   // {I, Q} in order of delivery
+  logic [31:0] original [$];                  // the list as loaded
   int          next_sample;
   bit          supply;                        // offer a sample whenever one is left
   bit          repeat_samples;                // start the list again once it is used up
+  bit          paced;                         // at most one sample in four cycles, like the fronthaul
   int          gap_permille;                  // chance of holding valid low in a cycle
 
   // SCHEDULE
@@ -47,6 +49,7 @@ module dpd_tb_deframer (
     next_sample = 0;
     supply = 1'b0;
     repeat_samples = 1'b0;
+    paced = 1'b1;
     gap_permille = 0;
     cycle = 0;
     accepted = 0;
@@ -58,6 +61,9 @@ module dpd_tb_deframer (
 
   // ACCEPT AT THE RISING EDGE
   always @(posedge clk_core) begin
+    if (bb_ready !== 1'b0 && rst_core_n === 1'b0) begin
+      ready_in_reset++;
+    end
     if (bb_valid === 1'b1 && bb_ready === 1'b1) begin
       accepted_samples.push_back({bb_i, bb_q});
       accept_cycles.push_back(cycle);
@@ -76,9 +82,6 @@ module dpd_tb_deframer (
   // Inputs change half a period before the rising edge that samples them.
   always @(negedge clk_core) begin
     bit offer;
-    if (bb_ready !== 1'b0 && rst_core_n === 1'b0) begin
-      ready_in_reset++;
-    end
 
     while (supply_edges.size() > 0 && supply_edges[0] <= cycle) begin
       supply = supply_values[0];
@@ -91,6 +94,9 @@ module dpd_tb_deframer (
       next_sample = 0;
     end
     offer = supply && (next_sample < samples.size());
+    if (paced && last_accept_cycle >= 0 && cycle - last_accept_cycle < 4) begin
+      offer = 1'b0;
+    end
     if (offer && gap_permille > 0 && ($urandom_range(999) < gap_permille)) begin
       offer = 1'b0;
     end
@@ -152,8 +158,22 @@ module dpd_tb_deframer (
 
   task automatic load(input logic [31:0] words [$]);
     samples = words;
+    original = words;
     next_sample = 0;
   endtask
+
+  // Back to the start of the list with no offer and nothing scheduled, as after a core reset.
+  function automatic void restart();
+    samples = original;
+    next_sample = 0;
+    supply = 1'b0;
+    bb_valid <= 1'b0;
+    strobe_edges.delete();
+    strobe_types.delete();
+    supply_edges.delete();
+    supply_values.delete();
+    last_accept_cycle = -1;
+  endfunction
 
   task automatic clear_record();
     accepted_in_slot.delete();

@@ -19,9 +19,11 @@ module dpd_tb_observer (
   bit          enable = 1'b1;
 
   // DELAY LINE
-  // The core side writes one transmitted sample every four core cycles, the obs side reads one
-  // every obs cycle, and both run at the same rate.
+  // The core side writes what the transmitter sends in every sample period of four core cycles,
+  // zero while the chain is stopped, and the obs side reads one entry every obs cycle, so the line
+  // is a delay in time. line_source holds the predistorter sample of each entry, or -1.
   sample_t     line [LINE];
+  longint      line_source [LINE];
   longint      written;
   longint      read_index;
   bit          reading;
@@ -46,8 +48,17 @@ module dpd_tb_observer (
     end
   end
 
-  task automatic push(input sample_t z);
+  // A new loop delay takes effect at once, as after a change of fiber.
+  task automatic set_loop_delay(input int samples);
+    loop_delay = samples;
+    if (reading) begin
+      read_index = written - samples;
+    end
+  endtask
+
+  task automatic push(input sample_t z, input longint source);
     line[written % LINE] = z;
+    line_source[written % LINE] = source;
     written++;
   endtask
 
@@ -68,7 +79,7 @@ module dpd_tb_observer (
       obs_data <= sample_word(y);
       obs_valid <= 1'b1;
       sent[valid_count % LINE] = y;
-      sent_source[valid_count % LINE] = read_index - 1;
+      sent_source[valid_count % LINE] = line_source[(read_index - 1) % LINE];
       sent_time[valid_count % LINE] = $realtime;
       valid_count++;
     end else begin

@@ -12,13 +12,11 @@ module dpd_tb_ring_master (
   localparam logic [3:0] OP_READ = 4'd1;
   localparam logic [3:0] OP_WRITE = 4'd2;
 
+  import dpd_tb_arith_pkg::*;
+
   localparam int MAX_BYTES = 16;
 
-  typedef struct packed {
-    logic [MAX_BYTES*8-1:0] bytes;            // byte 0 in bits 7:0
-    int                     length;
-    longint                 start_cycle;
-  } packet_t;
+  typedef ring_packet_t packet_t;
 
   // COUNTERS AND QUEUES
   longint  cycle;

@@ -93,6 +93,7 @@
   // returns the lag that aligns the feedback with the reference.
   longint capture_hint_z;                     // stream positions before the capture being read
   longint capture_hint_obs;
+  longint located_fb_start;                   // valid observation sample of fb(0), last located
 
   task automatic mark_capture_start();
     capture_hint_z = tracker_z.size();
@@ -130,6 +131,7 @@
       end
     end
     found = ref_start >= 0 && fb_start >= 0;
+    located_fb_start = fb_start;
     true_lag = 0;
     if (ref_start < 0) begin
       int best;
@@ -188,6 +190,9 @@
     end
     if (found) begin
       source = u_observer.sent_source[fb_start % u_observer.LINE];
+      if (source < 0) begin
+        fail("the feedback capture starts on the response to a stopped chain");
+      end
       true_lag = int'(ref_start - source);
       $display("NOTE reference capture from transmitted sample %0d, feedback from the response to sample %0d, lag %0d",
                ref_start, source, true_lag);
@@ -286,14 +291,19 @@
     end
   endtask
 
-  // Adopts the updated shadow tables as the mirror of the active copy, at the swap.
-  function automatic void mirror_swap();
+  // A strobe that swaps: the tracker takes the updated shadow tables from the design's swap on.
+  task automatic swap_strobe_with(input bit tx);
     for (int m = 0; m < 3; m++) begin
       for (int e = 0; e < 256; e++) begin
-        mirror_active[m][e] = u_reference.shadow[m][e];
+        mirror_next[m][e] = u_reference.shadow[m][e];
       end
     end
-  endfunction
+    @(negedge clk_core);
+    swap_strobe = u_deframer.cycle + 1 - origin;
+    u_deframer.strobe_at(u_deframer.cycle + 1, tx);
+    @(negedge clk_core);
+    @(negedge clk_core);
+  endtask
 
   // After a swap the active copy holds the updated tables: reads every eighth updated entry.
   task automatic check_active_after_swap(input string what);
@@ -325,8 +335,10 @@
   endfunction
 
   task automatic check_chain(input string what);
-    check(u_chain.loaded && u_chain.compared >= u_chain.length,
-          $sformatf("%s: ser_data compared in %0d of %0d model cycles", what, u_chain.compared, u_chain.length));
+    longint wanted;
+    wanted = (u_chain.stop_cycle + 1 < u_chain.length) ? u_chain.stop_cycle + 1 : u_chain.length;
+    check(u_chain.loaded && u_chain.compared >= wanted,
+          $sformatf("%s: ser_data compared in %0d of %0d model cycles", what, u_chain.compared, wanted));
     check(u_chain.failures() == 0, $sformatf("%s: %0d port mismatches against the chain model", what,
                                             u_chain.failures()));
     $display("NOTE %s: %0d model cycles compared, %0d carrying data", what, u_chain.compared, u_chain.data_cycles);
@@ -423,9 +435,8 @@
     reg_read(REG_PASS_ERROR, first_error);
 
     // swap at a transmit strobe, so the stream goes on with the new tables
-    u_deframer.strobe(1'b1);
-    mirror_swap();
     mark_capture_start();
+    swap_strobe_with(1'b1);
     read_status(data);
     check(data[ST_TABLE_ROLE] === 1'b1 && data[ST_UPDATE_READY] === 1'b0, "no swap at the strobe after the pass");
     reg_read(REG_COUNTS, data);
@@ -443,6 +454,17 @@
       wait_update(60.0, $sformatf("pass %0d", round), start_delay, shift);
       if (round == 2) begin
         check_alignment("second pass");
+        if ($test$plusargs("debug_round2")) begin
+          int lag2;
+          bit found2;
+          read_captures(1024);
+          locate_captures(1024, lag2, found2);
+          for (int k = 0; k < 1024; k += 128) begin
+            $display("DEBUG fb %0d 0x%08h", k, u_reference.feedback[k]);
+          end
+        end
+        reg_read(REG_COUNTS, data);
+        $display("NOTE counts 0x%08h hint z %0d obs %0d valid_count %0d", data, capture_hint_z, capture_hint_obs, u_observer.valid_count);
         reg_read(REG_PASS_ERROR, data);
         $display("NOTE error energy %0d after the first pass, %0d after the second", first_error, data);
         check(data < first_error, "the second pass did not reduce the error energy");
@@ -542,11 +564,11 @@
       reg_write(address, file_words[k][31:0]);
       mirror_active[address[9:8]][address[7:0]] = file_words[k][31:0];
     end
+    check(u_deframer.cycle < supply_edge, "tables not loaded before the full-scale samples start");
     foreach (file_words[k]) begin
       reg_read(file_words[k][47:32], data);
       expect_word(data, file_words[k][31:0], $sformatf("table word 0x%04h", file_words[k][47:32]));
     end
-    check(u_deframer.cycle < supply_edge, "tables not loaded before the full-scale samples start");
     reg_write(REG_LOOP_DELAY, 32'(PA_LOOP_DELAY - LOOP_DELAY_OFFSET));
     while (u_deframer.cycle < supply_edge + 16) begin
       @(negedge clk_core);
@@ -574,16 +596,618 @@
     check(extreme >= 4, "the captures have too few full-scale edge samples");
   endtask
 
+  // RING
+  localparam logic [15:0] ERROR_ADDRESSES [13] = '{16'h0006, 16'h000F, 16'h0100, 16'h0FFF, 16'h1300, 16'h13FF,
+                                                  16'h1700, 16'h1800, 16'h1FFF, 16'h2800, 16'h3000, 16'h8000,
+                                                  16'hFFFF};
+  localparam logic [15:0] READ_ONLY [8] = '{REG_ID, REG_STATUS, REG_PASS_ERROR, REG_COUNTS, 16'h2000, 16'h23FF,
+                                           16'h2400, 16'h27FF};
+
+  // Sends a packet and returns the next response, checking its form and tag.
+  task automatic ring_raw(input logic [127:0] bytes, input int length, input logic [3:0] tag,
+                          input logic [3:0] wanted, input string what);
+    bit found;
+    ring_packet_t response;
+    u_ring.raw(bytes, length, 200, found, response);
+    if (!found) begin
+      fail($sformatf("%s: no response", what));
+      return;
+    end
+    check(response.length == 2 && response.bytes[7:0] == 8'h80,
+          $sformatf("%s: response of %0d bytes, first 0x%02h", what, response.length, response.bytes[7:0]));
+    check(response.bytes[15:12] == wanted && response.bytes[11:8] == tag,
+          $sformatf("%s: status %0d tag %0d, expected status %0d tag %0d", what, response.bytes[15:12],
+                    response.bytes[11:8], wanted, tag));
+  endtask
+
+  // Cycles from the end of the last request to the start of its response.
+  function automatic longint ring_turnaround();
+    return u_ring.last_reply_start - u_ring.last_send_end;
+  endfunction
+
+  task automatic ring_registers();
+    logic [31:0] data;
+    reg_read(REG_ID, data);
+    expect_word(data, ID_VALUE, "ID");
+    reg_read(REG_CTRL, data);
+    expect_word(data, 32'h0000_0040, "CTRL after reset");
+    reg_read(REG_LOOP_DELAY, data);
+    expect_word(data, 32'h0, "LOOP_DELAY after reset");
+    reg_read(REG_PASS_ERROR, data);
+    expect_word(data, 32'h0, "PASS_ERROR after reset");
+    reg_read(REG_COUNTS, data);
+    expect_word(data, 32'h0, "COUNTS after reset");
+    reg_read(REG_STATUS, data);
+    expect_word(data & 32'hFFFF_FFBF, 32'h0000_0003, "STATUS after init, gate bit aside");
+
+    reg_write(REG_CTRL, 32'hFFFF_FFFF);
+    reg_read(REG_CTRL, data);
+    expect_word(data, 32'h0000_00F3, "CTRL with every bit written");
+    reg_read(REG_STATUS, data);
+    check(data[ST_PD_ACTIVE] === 1'b0, "pd_active with pd_bypass set");
+    reg_write(REG_CTRL, 32'h0000_0040);
+    reg_read(REG_STATUS, data);
+    check(data[ST_PD_ACTIVE] === 1'b1, "pd_active with pd_bypass clear");
+    reg_write(REG_LOOP_DELAY, 32'hFFFF_FFFF);
+    reg_read(REG_LOOP_DELAY, data);
+    expect_word(data, 32'h0000_FFFF, "LOOP_DELAY with every bit written");
+    reg_write(REG_LOOP_DELAY, 32'h0000_1234);
+    reg_read(REG_LOOP_DELAY, data);
+    expect_word(data, 32'h0000_1234, "LOOP_DELAY");
+
+    foreach (READ_ONLY[k]) begin
+      reg_write(READ_ONLY[k], 32'h5A5A_A5A5, ERROR);
+    end
+    reg_read(REG_ID, data);
+    expect_word(data, ID_VALUE, "ID after a write");
+    foreach (ERROR_ADDRESSES[k]) begin
+      reg_read(ERROR_ADDRESSES[k], data, ERROR);
+      reg_write(ERROR_ADDRESSES[k], 32'h0, ERROR);
+    end
+  endtask
+
+  task automatic ring_malformed();
+    logic [3:0] tag;
+    tag = 4'd9;
+    ring_raw({96'h0, 32'h0000_0900 | 32'(tag) << 8}, 4, tag, ERROR, "op 0");
+    ring_raw({96'h0, 32'h0000_3000 | 32'(4'd3) << 8}, 4, 4'd3, ERROR, "op 3");
+    ring_raw({96'h0, 32'h0000_F500}, 4, 4'd5, ERROR, "op 15");
+    ring_raw({104'h0, 24'h00_1600}, 3, 4'd6, ERROR, "read of 3 bytes");
+    ring_raw({88'h0, 40'h00_0000_1700}, 5, 4'd7, ERROR, "read of 5 bytes");
+    ring_raw({72'h0, 56'h00_0000_0300_2800}, 7, 4'd8, ERROR, "write of 7 bytes");
+    ring_raw({56'h0, 72'h00_0000_0000_0300_2A00}, 9, 4'd10, ERROR, "write of 9 bytes");
+    ring_raw({120'h0, 8'h00}, 1, 4'd0, ERROR, "one-byte packet");
+    ring_raw({112'h0, 16'h1B00}, 2, 4'd11, ERROR, "two-byte packet");
+  endtask
+
+  // Requests with a hop count and responses pass through one cycle later; a response of the node
+  // waits for a gap in forwarded traffic, and nothing is lost or merged.
+  task automatic ring_forwarding();
+    bit found;
+    ring_packet_t response;
+    ring_packet_t passed;
+    logic [127:0] bytes;
+    logic [31:0] data;
+    longint start;
+    u_ring.forwarded.delete();
+    bytes = u_ring.request_bytes(7'd5, 4'd1, 4'd2, REG_ID, 32'h0);
+    u_ring.raw(bytes, 4, 30, found, response);
+    check(!found, "a request with hop 5 was answered");
+    start = u_ring.last_send_start;
+    check(u_ring.forwarded.size() == 1, $sformatf("%0d packets forwarded for one", u_ring.forwarded.size()));
+    if (u_ring.forwarded.size() == 1) begin
+      passed = u_ring.forwarded.pop_front();
+      check(passed.length == 4 && passed.bytes[31:0] == {bytes[31:8], 8'd4},
+            $sformatf("forwarded request 0x%08h, sent 0x%08h", passed.bytes[31:0], bytes[31:0]));
+      check(passed.start_cycle == start + 1, $sformatf("forwarded request left %0d cycles after it came",
+                                                      passed.start_cycle - start));
+    end
+
+    bytes = {80'h0, 48'h0403_0201_0A80};
+    u_ring.raw(bytes, 6, 30, found, response);
+    check(found && response.length == 6 && response.bytes[47:0] == bytes[47:0], "a response was not passed on unchanged");
+    bytes = {32'h0, 96'h0C0B_0A09_0807_0605_0403_2D81};
+    u_ring.raw(bytes, 12, 30, found, response);
+    check(found && response.length == 12 && response.bytes[95:0] == bytes[95:0],
+          "a 12-byte response was not passed on unchanged");
+
+    // a read, then forwarded requests with one-cycle gaps
+    u_ring.forwarded.delete();
+    u_ring.send(u_ring.request_bytes(7'd0, 4'd1, 4'd12, REG_ID, 32'h0), 4);
+    for (int n = 1; n <= 6; n++) begin
+      u_ring.send(u_ring.request_bytes(7'(n), 4'd1, 4'(n), 16'(n), 32'h0), 4);
+    end
+    u_ring.wait_response(4'd12, 200, found, response);
+    check(found && response.length == 6, "read answered behind forwarded traffic");
+    if (found) begin
+      data = {response.bytes[23:16], response.bytes[31:24], response.bytes[39:32], response.bytes[47:40]};
+      expect_word(data, ID_VALUE, "ID read behind forwarded traffic");
+    end
+    u_ring.idle(10);
+    check(u_ring.forwarded.size() == 6, $sformatf("%0d of 6 forwarded requests arrived", u_ring.forwarded.size()));
+    for (int n = 1; n <= 6 && u_ring.forwarded.size() > 0; n++) begin
+      passed = u_ring.forwarded.pop_front();
+      check(passed.length == 4 && passed.bytes[7:0] == 8'(n - 1) && passed.bytes[11:8] == 4'(n),
+            $sformatf("forwarded request %0d came out as 0x%08h", n, passed.bytes[31:0]));
+    end
+  endtask
+
+  // Table words of both copies of each tap, and the other copy left alone.
+  task automatic ring_tables();
+    logic [31:0] data;
+    logic [31:0] words [3][2][4];
+    int entries [4];
+    entries = '{0, 97, 200, 254};
+    for (int tap = 0; tap < 3; tap++) begin
+      for (int copy = 0; copy < 2; copy++) begin
+        for (int n = 0; n < 4; n++) begin
+          words[tap][copy][n] = $urandom();
+          reg_write(table_address(copy[0], tap, entries[n] + copy), words[tap][copy][n]);
+        end
+      end
+    end
+    for (int tap = 0; tap < 3; tap++) begin
+      for (int copy = 0; copy < 2; copy++) begin
+        for (int n = 0; n < 4; n++) begin
+          reg_read(table_address(copy[0], tap, entries[n] + copy), data);
+          expect_word(data, words[tap][copy][n], $sformatf("tap %0d copy %0d entry %0d", tap, copy, entries[n] + copy));
+        end
+        reg_read(table_address(copy[0], tap, 1), data);
+        expect_word(data, (tap == 0 && copy == 0) ? 32'h4000_0000 : (copy == 0 ? 32'h0 : words[tap][1][0]),
+                    $sformatf("tap %0d copy %0d entry 1 beside the written ones", tap, copy));
+      end
+    end
+
+    // restore the init values
+    for (int tap = 0; tap < 3; tap++) begin
+      for (int copy = 0; copy < 2; copy++) begin
+        for (int n = 0; n < 4; n++) begin
+          reg_write(table_address(copy[0], tap, entries[n] + copy), (tap == 0) ? 32'h4000_0000 : 32'h0);
+        end
+      end
+    end
+    for (int k = 0; k < 2; k++) begin
+      reg_read(REG_REF_CAPTURE + 16'(k * 1023), data);
+      reg_read(REG_FB_CAPTURE + 16'(k * 1023), data);
+    end
+  endtask
+
+  // Table and capture accesses are busy from the drain on, at once, and registers still answer.
+  task automatic ring_receive_busy();
+    logic [31:0] data;
+    logic [31:0] status;
+    longint longest;
+    u_deframer.strobe(1'b0);
+    reg_read(table_address(1'b0, 0, 3), data, BUSY);
+    check(ring_turnaround() < 40, $sformatf("busy took %0d ring cycles in the drain", ring_turnaround()));
+    wait_status(ST_GATES_OPEN, 1'b0, 10.0, "gates close in a receive slot");
+    longest = 0;
+    for (int tap = 0; tap < 3; tap++) begin
+      reg_read(table_address(1'b0, tap, 17), data, BUSY);
+      longest = (ring_turnaround() > longest) ? ring_turnaround() : longest;
+      reg_write(table_address(1'b1, tap, 18), 32'h1234_5678, BUSY);
+      longest = (ring_turnaround() > longest) ? ring_turnaround() : longest;
+    end
+    reg_read(REG_REF_CAPTURE + 16'd5, data, BUSY);
+    reg_read(REG_FB_CAPTURE + 16'd6, data, BUSY);
+    reg_write(REG_REF_CAPTURE, 32'h0, ERROR);
+    reg_read(16'h1300, data, ERROR);
+    reg_read(REG_STATUS, status);
+    check(status[ST_GATES_OPEN] === 1'b0, "gates opened during the receive slot accesses");
+    check(longest < 40, $sformatf("a busy answer took %0d ring cycles", longest));
+  endtask
+
+  // During a pass the shadow copies answer busy at once, the active copies and the captures answer
+  // within the node's time-out bound.
+  task automatic ring_pass_busy();
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [3:0] result;
+    int busy;
+    int served;
+    longint longest;
+    u_deframer.supply = 1'b1;
+    u_deframer.strobe(1'b1);
+    reg_write(REG_LOOP_DELAY, 32'd16);
+    reg_write(REG_CTRL, ctrl_word(1'b0, 1'b1, 4));
+    wait_status(ST_PASS_RUNNING, 1'b1, 30.0, "pass for the ring accesses");
+    busy = 0;
+    served = 0;
+    longest = 0;
+    do begin
+      u_ring.read(table_address(1'b1, busy % 3, 40 + busy), result, data);
+      read_status(status);
+      if (result == BUSY) begin
+        busy++;
+      end else if (status[ST_PASS_RUNNING] === 1'b1) begin
+        fail($sformatf("shadow table read answered %0d during a pass", result));
+      end
+      reg_read(table_address(1'b0, served % 3, 60 + served), data);
+      longest = (ring_turnaround() > longest) ? ring_turnaround() : longest;
+      reg_read(REG_REF_CAPTURE + 16'(served * 7), data);
+      longest = (ring_turnaround() > longest) ? ring_turnaround() : longest;
+      reg_read(REG_FB_CAPTURE + 16'(served * 7), data);
+      longest = (ring_turnaround() > longest) ? ring_turnaround() : longest;
+      served++;
+      read_status(status);
+    end while (status[ST_PASS_RUNNING] === 1'b1);
+    $display("NOTE %0d shadow reads busy and %0d rounds of active and capture reads during a pass, longest %0d ring cycles",
+             busy, served, longest);
+    check(busy > 0, "no shadow table read was answered busy during the pass");
+    check(longest < 700, $sformatf("an access during a pass took %0d ring cycles", longest));
+    wait_status(ST_UPDATE_READY, 1'b1, 10.0, "update after the pass");
+    reg_read(table_address(1'b1, 0, 40), data);
+    reg_write(REG_CTRL, ctrl_word(1'b0, 1'b0, 4));
+  endtask
+
+  // With the core in reset an access times out with error, and a second request meanwhile is busy.
+  task automatic ring_outstanding();
+    bit found;
+    ring_packet_t response;
+    longint sent;
+    rst_core_n_force = 1'b1;
+    u_clocks.rst_core_n = 1'b0;
+    u_ring.send(u_ring.request_bytes(7'd0, 4'd1, 4'd13, REG_ID, 32'h0), 4);
+    sent = u_ring.last_send_end;
+    u_ring.idle(20);
+    u_ring.send(u_ring.request_bytes(7'd0, 4'd1, 4'd14, REG_ID, 32'h0), 4);
+    u_ring.wait_response(4'd14, 40, found, response);
+    check(found && response.length == 2 && response.bytes[15:12] == BUSY,
+          "a second request while one was outstanding was not answered busy");
+    u_ring.wait_response(4'd13, 1200, found, response);
+    check(found && response.length == 2 && response.bytes[15:12] == ERROR,
+          "an access to a core in reset did not end with an error");
+    if (found) begin
+      $display("NOTE time-out error %0d ring cycles after the request", response.start_cycle - sent);
+      check(response.start_cycle - sent >= 1024 && response.start_cycle - sent < 1040,
+            $sformatf("time-out after %0d ring cycles", response.start_cycle - sent));
+    end
+    rst_core_n_force = 1'b0;
+  endtask
+
+  // A core reset in the middle of an access: the access ends ok or with error, never with wrong
+  // data, and the access right after the reset is served.
+  task automatic ring_core_reset(input int delay_cycles);
+    bit found;
+    ring_packet_t response;
+    logic [31:0] data;
+    u_ring.send(u_ring.request_bytes(7'd0, 4'd1, 4'd15, REG_ID, 32'h0), 4);
+    core_cycles(delay_cycles);
+    u_clocks.core_reset(CORE_RESET_CYCLES);
+    release_edge = u_deframer.cycle;
+    origin = release_edge + RESET_SYNC_EDGES;
+    u_ring.wait_response(4'd15, 1200, found, response);
+    check(found, "no answer to an access across a core reset");
+    if (found && response.bytes[15:12] == OK) begin
+      data = {response.bytes[23:16], response.bytes[31:24], response.bytes[39:32], response.bytes[47:40]};
+      expect_word(data, ID_VALUE, "ID read across a core reset");
+    end else if (found) begin
+      check(response.bytes[15:12] == ERROR, "an access across a core reset answered busy");
+    end
+    reg_read(REG_LOOP_DELAY, data);
+    expect_word(data, 32'h0, "LOOP_DELAY after a core reset");
+  endtask
+
+  task automatic test_ring();
+    logic [31:0] data;
+    boot();
+    ring_registers();
+    ring_malformed();
+    ring_forwarding();
+    wait_status(ST_GATES_OPEN, 1'b0, 10.0, "gates close after init");
+    reg_read(table_address(1'b0, 0, 0), data, BUSY);
+    reg_read(REG_REF_CAPTURE, data, BUSY);
+    u_deframer.strobe(1'b1);
+    wait_status(ST_GATES_OPEN, 1'b1, 10.0, "gates open at a transmit strobe");
+    ring_tables();
+    ring_receive_busy();
+    ring_pass_busy();
+    ring_outstanding();
+    foreach (RING_RESET_DELAYS[k]) begin
+      ring_core_reset(RING_RESET_DELAYS[k]);
+    end
+
+    // an access in the first cycle after a core reset ends
+    u_clocks.core_reset(CORE_RESET_CYCLES);
+    reg_read(REG_ID, data);
+    expect_word(data, ID_VALUE, "ID read at the end of a core reset");
+  endtask
+
   // RESETS
+  // Lets the deframer run on past the case's samples; the chain model stops where they end.
+  task automatic repeat_stream();
+    u_deframer.repeat_samples = 1'b1;
+    u_chain.stop_cycle = 4 * u_deframer.samples.size() + 100;
+  endtask
+
+  // Returns at the falling edge that releases rst_core_n, with the chain model restarted from it.
+  task automatic core_reset_restart(input int cycles, input string schedule, input int compare);
+    u_clocks.core_reset(cycles);
+    release_edge = u_deframer.cycle;
+    origin = release_edge + RESET_SYNC_EDGES;
+    u_deframer.restart();
+    u_chain.active = 1'b0;
+    if (schedule != "") begin
+      load_schedule(schedule);
+      u_chain.start(origin);
+      u_chain.stop_cycle = compare;
+    end
+  endtask
+
+  task automatic expect_reset_registers(input string what);
+    logic [31:0] data;
+    reg_read(REG_CTRL, data);
+    expect_word(data, 32'h0000_0040, {what, ": CTRL"});
+    reg_read(REG_LOOP_DELAY, data);
+    expect_word(data, 32'h0, {what, ": LOOP_DELAY"});
+    reg_read(REG_COUNTS, data);
+    expect_word(data, 32'h0, {what, ": COUNTS"});
+    reg_read(REG_PASS_ERROR, data);
+    expect_word(data, 32'h0, {what, ": PASS_ERROR"});
+    reg_read(REG_STATUS, data);
+    check(data[31:16] == 16'd0 && data[ST_TABLE_ROLE] === 1'b0 && data[ST_UPDATE_READY] === 1'b0,
+          $sformatf("%s: STATUS 0x%08h", what, data));
+  endtask
+
+  // Starts a capture and pass with the given loop delay, and checks the pass against the captures.
+  task automatic adapt_once(input int loop_delay, input string what, input real limit_us = 80.0,
+                            input bit bypass = 1'b0);
+    reg_write(REG_LOOP_DELAY, 32'(loop_delay));
+    mark_capture_start();
+    reg_write(REG_CTRL, ctrl_word(bypass, 1'b1, 3));
+    wait_update(limit_us, what);
+    reg_write(REG_CTRL, ctrl_word(bypass, 1'b0, 3));
+    check_alignment(what);
+  endtask
+
   task automatic test_resets();
-    fail("resets run not written yet");
+    logic [31:0] data;
+    logic [31:0] kept;
+    logic [31:0] counts;
+    bit found;
+    ring_packet_t response;
+    int accepted;
+    load_case("workload");
+    boot("workload");
+    repeat_stream();
+
+    // observation reset in mid-capture: no acknowledge, abandoned at the time-out, retried
+    reg_write(REG_LOOP_DELAY, 32'(PA_LOOP_DELAY - LOOP_DELAY_OFFSET));
+    mark_capture_start();
+    reg_write(REG_CTRL, ctrl_word(1'b0, 1'b1, 2));
+    wait_status(ST_CAPTURE_RUNNING, 1'b1, 10.0, "capture before the obs reset");
+    #(2.0us);
+    u_clocks.obs_reset(OBS_RESET_CYCLES);
+    mark_capture_start();
+    wait_update(80.0, "pass after an obs reset");
+    reg_write(REG_CTRL, ctrl_word(1'b0, 1'b0, 2));
+    reg_read(REG_COUNTS, counts);
+    check(counts[31:16] == 16'd1, $sformatf("%0d captures abandoned after an obs reset, expected 1", counts[31:16]));
+    check_alignment("pass after an obs reset");
+    wait_chain_end();
+    check_chain("stream through an obs reset");
+
+    // ring reset while a write is outstanding: the write is done, its response is lost, and a
+    // packet in the first cycle after the reset is dropped
+    reg_read(REG_LOOP_DELAY, data);
+    u_ring.send(u_ring.request_bytes(7'd0, 4'd2, 4'd3, REG_LOOP_DELAY, 32'h0000_0155), 8);
+    u_ring.idle(4);
+    u_clocks.ring_reset(RING_RESET_CYCLES);
+    u_ring.responses.delete();
+    u_ring.raw(u_ring.request_bytes(7'd0, 4'd1, 4'd4, REG_ID, 32'h0), 4, RING_TIMEOUT_CYCLES + 100, found, response);
+    check(!found, "a request in the first cycle after a ring reset was answered");
+    reg_read(REG_LOOP_DELAY, data);
+    expect_word(data, 32'h0000_0155, "LOOP_DELAY written by the access cut by a ring reset");
+
+    // core reset in mid-stream with a capture running and a ring access in flight
+    reg_write(REG_CTRL, ctrl_word(1'b0, 1'b1, 2));
+    u_deframer.strobe(1'b1);
+    wait_status(ST_CAPTURE_RUNNING, 1'b1, 10.0, "capture before the core reset");
+    reg_read(REG_REF_CAPTURE + 16'd5, kept);
+    u_ring.send(u_ring.request_bytes(7'd0, 4'd1, 4'd5, REG_ID, 32'h0), 4);
+    u_ring.idle(2);
+    u_deframer.supply = 1'b1;
+    u_clocks.core_reset(CORE_RESET_CYCLES);
+    release_edge = u_deframer.cycle;
+    origin = release_edge + RESET_SYNC_EDGES;
+    u_chain.active = 1'b0;
+
+    // the first cycle after the release: an offer, a transmit strobe and a ring request
+    u_deframer.strobe_at(u_deframer.cycle, 1'b1);
+    accepted = u_deframer.accepted;
+    u_ring.wait_response(4'd5, RING_TIMEOUT_CYCLES + 100, found, response);
+    check(found && (response.bytes[15:12] == ERROR || (response.bytes[15:12] == OK && response.length == 6)),
+          "the access across the core reset ended neither ok nor with an error");
+    reg_read(REG_ID, data);
+    expect_word(data, ID_VALUE, "ID right after a core reset");
+    check(u_deframer.accepted == accepted, "samples accepted after a core reset without a transmit strobe");
+    expect_reset_registers("after a core reset");
+    wait_status(ST_INIT_DONE, 1'b1, 10.0, "init after a core reset");
+    reg_read(table_address(1'b0, 1, 20), data, BUSY);
+    mirror_init();
+    u_deframer.strobe(1'b1);
+    reg_read(REG_REF_CAPTURE + 16'd5, data);
+    expect_word(data, kept, "reference sample 5 kept through a core reset");
+    reg_read(table_address(1'b1, 1, 20), data);
+    expect_word(data, 32'h0, "shadow table re-initialised by a core reset");
+
+    // obs reset in a receive slot, then a capture and pass in the next transmit slot
+    core_cycles(2000);
+    u_deframer.strobe(1'b0);
+    wait_status(ST_GATES_OPEN, 1'b0, 10.0, "gates close before the obs reset");
+    u_clocks.obs_reset(OBS_RESET_CYCLES);
+    core_cycles(200);
+    u_deframer.strobe(1'b1);
+    adapt_once(PA_LOOP_DELAY - LOOP_DELAY_OFFSET, "pass after an obs reset in a receive slot");
+    reg_read(REG_COUNTS, counts);
+    check(counts[31:16] == 16'd0, $sformatf("%0d captures abandoned after an obs reset in a receive slot", counts[31:16]));
+  endtask
+
+  // RESET SWEEP
+  localparam int SWEEP_LOOP_DELAY = 16;
+
+  // Random traffic for about the given time: strobes, register and table accesses, the adaptation.
+  task automatic random_traffic(input real length_us);
+    realtime stop;
+    logic [31:0] data;
+    logic [3:0] status;
+    stop = $realtime + length_us * 1.0us;
+    while ($realtime < stop) begin
+      case ($urandom_range(5))
+        0: u_deframer.strobe($urandom_range(3) != 0);
+        1: reg_write(REG_LOOP_DELAY, 32'($urandom_range(600)));
+        2: reg_write(REG_CTRL, ctrl_word(1'b0, $urandom_range(1), $urandom_range(2, 6)));
+        3: begin
+          u_ring.read(table_address($urandom_range(1), $urandom_range(2), $urandom_range(255)), status, data);
+          check(status == OK || status == BUSY, $sformatf("table read answered %0d in random traffic", status));
+        end
+        4: begin
+          u_ring.read(REG_REF_CAPTURE + 16'($urandom_range(2047)), status, data);
+          check(status == OK || status == BUSY, $sformatf("capture read answered %0d in random traffic", status));
+        end
+        default: read_status(data);
+      endcase
+    end
+  endtask
+
+  // Asserts the chosen resets together at their minimum lengths, each at a random point of one of
+  // its own cycles, and restarts the chain model with the core reset.
+  task automatic reset_set(input bit core, input bit obs, input bit ring);
+    fork
+      if (core) begin
+        #($urandom_range(900) * 1ps);
+        core_reset_restart(CORE_RESET_CYCLES, "workload", 3000);
+      end
+      if (obs) begin
+        #($urandom_range(3700) * 1ps);
+        u_clocks.obs_reset(OBS_RESET_CYCLES);
+      end
+      if (ring) begin
+        #($urandom_range(9900) * 1ps);
+        u_clocks.ring_reset(RING_RESET_CYCLES);
+        u_ring.idle(2);
+        u_ring.responses.delete();
+      end
+    join
+    if (core) begin
+      tracker_reset();
+      mirror_init();
+      adapt_lower.delete();
+      adapt_upper.delete();
+    end
+  endtask
+
+  // Recovery after a reset set: ring answers, the chain model holds after a core reset, and a
+  // capture and pass line up after an obs or core reset.
+  task automatic check_recovery(input bit core, input bit obs, input string what);
+    logic [31:0] data;
+    reg_read(REG_ID, data);
+    expect_word(data, ID_VALUE, {what, ": ID"});
+    if (core) begin
+      expect_reset_registers(what);
+      wait_chain_end();
+      check_chain(what);
+    end
+    // Random traffic may have swapped in adapted tables, so the pass runs with the predistorter
+    // bypassed unless a core reset has brought back the initial tables.
+    if (obs || core) begin
+      u_deframer.supply = 1'b1;
+      u_deframer.strobe(1'b1);
+      reg_write(REG_CTRL, ctrl_word(!core, 1'b0, 2));
+      mirror_bypass = !core;
+      core_cycles(400);
+      reg_read(REG_STATUS, data);
+      if (data[ST_UPDATE_READY] !== 1'b1) begin
+        adapt_once(PA_LOOP_DELAY - LOOP_DELAY_OFFSET, {what, ": pass"}, 80.0, !core);
+      end
+    end
+  endtask
+
+  // Obs or core reset at a time relative to a transmit strobe that swaps and starts a capture.
+  task automatic reset_in_handshake(input bit core, input realtime offset, input string what);
+    logic [31:0] status;
+    mark_capture_start();
+    u_deframer.strobe(1'b1);
+    #(offset);
+    if (core) begin
+      core_reset_restart(CORE_RESET_CYCLES, "", 0);
+      tracker_reset();
+      mirror_init();
+      mirror_bypass = 1'b0;
+      u_deframer.supply = 1'b1;
+      u_deframer.repeat_samples = 1'b1;
+      wait_status(ST_INIT_DONE, 1'b1, 10.0, {what, ": init"});
+      u_deframer.strobe(1'b1);
+      reg_write(REG_LOOP_DELAY, 32'(SWEEP_LOOP_DELAY));
+      reg_write(REG_CTRL, ctrl_word(1'b1, 1'b0, 15));
+      mirror_bypass = 1'b1;
+      core_cycles(400);
+      mark_capture_start();
+      reg_write(REG_CTRL, ctrl_word(1'b1, 1'b1, 15));
+    end else begin
+      u_clocks.obs_reset(OBS_RESET_CYCLES);
+    end
+    wait_update(60.0, what);
+    check_alignment(what);
   endtask
 
   task automatic test_reset_sweep();
-    fail("reset sweep run not written yet");
-  endtask
+    logic [31:0] data;
+    int sets [8];
+    realtime start_offset;
+    realtime end_offset;
+    realtime strobe_time;
+    load_case("workload");
+    boot("workload");
+    repeat_stream();
+    u_chain.active = 1'b0;
 
-  // RING
-  task automatic test_ring();
-    fail("ring run not written yet");
+    // min-length resets alone and together from random states
+    sets = '{1, 2, 4, 3, 5, 6, 7, 7};
+    foreach (sets[n]) begin
+      bit core;
+      bit obs;
+      bit ring;
+      core = sets[n][0];
+      obs = sets[n][1];
+      ring = sets[n][2];
+      random_traffic(2.0 + $urandom_range(40) / 10.0);
+      reset_set(core, obs, ring);
+      check_recovery(core, obs, $sformatf("reset set %0d%0d%0d", core, obs, ring));
+    end
+
+    // the feedback handshake: a calibration capture gives the times of its first and last samples
+    // from the strobe, then resets land in every cycle around them
+    u_observer.set_loop_delay(SWEEP_LOOP_DELAY + LOOP_DELAY_OFFSET);
+    reg_write(REG_LOOP_DELAY, 32'(SWEEP_LOOP_DELAY));
+    reg_write(REG_CTRL, ctrl_word(1'b1, 1'b0, 15));
+    mirror_bypass = 1'b1;
+    core_cycles(400);
+    reg_read(REG_STATUS, data);
+    if (data[ST_UPDATE_READY] !== 1'b1) begin
+      adapt_once(SWEEP_LOOP_DELAY, "first sweep pass", 80.0, 1'b1);
+    end
+    reg_write(REG_CTRL, ctrl_word(1'b1, 1'b1, 15));
+    mark_capture_start();
+    @(negedge clk_core);
+    strobe_time = $realtime;
+    u_deframer.strobe_at(u_deframer.cycle + 1, 1'b1);
+    wait_update(60.0, "calibration pass");
+    check_alignment("calibration pass");
+    start_offset = u_observer.sent_time[(located_fb_start - SWEEP_LOOP_DELAY) % u_observer.LINE] - strobe_time;
+    end_offset = u_observer.sent_time[(located_fb_start + 1023) % u_observer.LINE] - strobe_time;
+    $display("NOTE feedback counting starts %0.1f ns and ends %0.1f ns after the strobe", start_offset / 1.0ns,
+             end_offset / 1.0ns);
+    for (int k = -4; k <= 3; k++) begin
+      reset_in_handshake(1'b0, start_offset + k * u_clocks.obs_period, $sformatf("obs reset at request %0d", k));
+    end
+    for (int k = -3; k <= 4; k++) begin
+      reset_in_handshake(1'b0, end_offset + k * u_clocks.obs_period, $sformatf("obs reset at acknowledge %0d", k));
+    end
+    for (int k = -6; k <= 6; k += 3) begin
+      reset_in_handshake(1'b1, start_offset + k * u_clocks.core_period, $sformatf("core reset at request %0d", k));
+    end
+    for (int k = -4; k <= 12; k += 4) begin
+      reset_in_handshake(1'b1, end_offset + k * u_clocks.core_period, $sformatf("core reset at acknowledge %0d", k));
+    end
   endtask

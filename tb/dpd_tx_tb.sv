@@ -31,17 +31,18 @@ module dpd_tx_tb;
   localparam logic [3:0] ERROR = 4'd2;
 
   // SPECIFICATION FIGURES
-  localparam int CORE_RESET_CYCLES = 4;       // minimum rst_core_n length in clk_core cycles
-  localparam int OBS_RESET_CYCLES = 4;        // minimum rst_obs_n length in clk_obs cycles
-  localparam int RING_RESET_CYCLES = 4;       // minimum rst_ring_n length in clk_ring cycles
+  localparam int CORE_RESET_CYCLES = 2;       // minimum reset lengths, in edges of each reset's clock
+  localparam int OBS_RESET_CYCLES = 2;
+  localparam int RING_RESET_CYCLES = 2;
+  localparam int RING_RESET_DELAYS [6] = '{0, 12, 24, 36, 60, 120};
   localparam int RESET_SYNC_EDGES = 2;        // rst_core_n release to the first edge out of reset
   localparam int GUARD_CYCLES = 8;            // window shift after a strobe
-  localparam int RING_TIMEOUT_CYCLES = 256;   // node time-out of a core access, clk_ring cycles
+  localparam int RING_TIMEOUT_CYCLES = 1024;  // node time-out of a core access, clk_ring cycles
   localparam int PA_LOOP_DELAY = 400;         // samples from the predistorter output to obs_data
   // The tracker pushes a sample about 6 samples before the predistorter puts it out (skid buffer and
   // the 19-cycle predistorter latency), and the request takes 2 to 3 obs edges to start the feedback
   // count, so the register is set 9 below the PA loop delay for captures in line.
-  localparam int LOOP_DELAY_OFFSET = 9;
+  localparam int LOOP_DELAY_OFFSET = 5;
 
   // DESIGN PORTS
   logic        clk_core;
@@ -153,6 +154,7 @@ module dpd_tx_tb;
   longint  origin;                            // edge that ends model cycle 0, the first out of reset
   bit      chain_required;
   bit      trace_ring = $test$plusargs("trace_ring");
+  bit      rst_core_n_force;                  // the bench holds rst_core_n itself
   realtime core_period;
 
   // FAILURES
@@ -306,7 +308,8 @@ module dpd_tx_tb;
     u_chain.load(file_words);
   endtask
 
-  // Schedule entries are {type[3:0], value[3:0], model cycle[23:0]}, type 1 a strobe, 2 the supply.
+  // Schedule entries are {type[3:0], value[3:0], model cycle[23:0]}, type 1 a strobe, 2 the supply,
+  // 3 the deframer's pacing.
   task automatic load_schedule(input string name);
     bit found;
     read_words({"tests/cases/", name, "_schedule.hex"}, found);
@@ -319,19 +322,35 @@ module dpd_tx_tb;
       case (file_words[k][31:28])
         4'd1: u_deframer.strobe_at(at, file_words[k][24]);
         4'd2: u_deframer.supply_at(at, file_words[k][24]);
+        4'd3: u_deframer.paced = file_words[k][24];
         default: fail($sformatf("unknown schedule entry 0x%08h", file_words[k][31:0]));
       endcase
     end
   endtask
 
   // TRANSMIT TRACKER
-  // Mirrors what the predistorter sends, one sample every four core cycles, into the PA delay line.
+  // Follows the ingress and the predistorter sample by sample, so that tracker_z is the z stream of
+  // the design and the PA answers it. A sample with x_valid in running cycle T reads its gains in
+  // T + 8, which is also where a swap takes effect.
+  localparam int GAIN_READ_CYCLE = 8;
+
+  typedef struct {
+    longint  due;
+    sample_t history [3];
+  } pending_t;
+
   logic [31:0] mirror_active [3][256];
+  logic [31:0] mirror_next [3][256];          // tables after the pending swap
   bit          mirror_bypass;
-  sample_t     mirror_history [3];
-  longint      tracker_count;
+  longint      swap_strobe;                   // model cycle of the strobe that swaps, or -1
+  longint      swap_from;                     // running cycle from which the new role holds
+  longint      run_count;                     // cycles that the tbl region has run since reset
+  sample_t     x_register;
+  sample_t     x_history [3];
+  pending_t    pending [$];
   sample_t     tracker_z [$];                 // same index as the PA delay line
   sample_t     tracker_x [$];
+  longint      sent_fifo [$];                 // z samples not yet put on the PA line
 
   task automatic mirror_init();
     for (int e = 0; e < 256; e++) begin
@@ -340,39 +359,90 @@ module dpd_tx_tb;
       mirror_active[2][e] = 32'h0;
     end
     mirror_bypass = 1'b0;
-    mirror_history = '{default: '0};
   endtask
 
+  function automatic void tracker_reset();
+    run_count = 0;
+    x_register = '0;
+    x_history = '{default: '0};
+    pending.delete();
+    sent_fifo.delete();
+    swap_strobe = -1;
+    swap_from = -1;
+    u_deframer.accepted_samples.delete();
+  endfunction
+
   initial begin
-    tracker_count = 0;
     mirror_init();
+    tracker_reset();
   end
 
   always @(negedge clk_core) begin
+    longint model_cycle;
+    model_cycle = u_deframer.cycle - origin;
+    if (rst_core_n === 1'b0) begin
+      tracker_reset();
+    end else if (model_cycle >= 0 && u_chain.gates_open(model_cycle)) begin
+      int phase;
+      phase = int'(run_count % 4);
+
+      // swap at the end of the first phase 3 cycle that sees the request
+      if (swap_strobe >= 0 && swap_from < 0 && phase == 3 && model_cycle >= swap_strobe + 2) begin
+        swap_from = run_count + 1;
+      end
+
+      if (phase == 0) begin
+        pending_t entry;
+        x_history[2] = x_history[1];
+        x_history[1] = x_history[0];
+        x_history[0] = x_register;
+        entry.due = run_count + GAIN_READ_CYCLE;
+        entry.history = x_history;
+        pending.push_back(entry);
+        tracker_x.push_back(x_register);
+      end
+      if (phase == 3) begin
+        x_register = '0;
+        if (u_deframer.accepted_samples.size() > 0) begin
+          x_register = word_sample(u_deframer.accepted_samples.pop_front());
+        end
+      end
+
+      while (pending.size() > 0 && pending[0].due <= run_count) begin
+        pending_t entry;
+        logic [31:0] gains [3];
+        sample_t z;
+        entry = pending.pop_front();
+        if (swap_from >= 0 && entry.due >= swap_from) begin
+          mirror_active = mirror_next;
+          swap_strobe = -1;
+          swap_from = -1;
+        end
+        for (int m = 0; m < 3; m++) begin
+          gains[m] = mirror_active[m][magnitude_index(entry.history[m])];
+        end
+        z = mirror_bypass ? entry.history[0] : predistort(entry.history, gains);
+        tracker_z.push_back(z);
+        sent_fifo.push_back(tracker_z.size() - 1);
+      end
+      run_count++;
+    end
+
+    // one entry of the PA line every sample period of real time
     if (((u_deframer.cycle - origin) & 3) == 0) begin
-      sample_t x;
-      sample_t z;
-      logic [31:0] gains [3];
-      x = '0;
-      if (u_deframer.accepted_samples.size() > 0) begin
-        x = word_sample(u_deframer.accepted_samples.pop_front());
+      if (sent_fifo.size() > 0) begin
+        longint index;
+        index = sent_fifo.pop_front();
+        u_observer.push(tracker_z[index], index);
+      end else begin
+        u_observer.push('0, -1);
       end
-      mirror_history[2] = mirror_history[1];
-      mirror_history[1] = mirror_history[0];
-      mirror_history[0] = x;
-      for (int m = 0; m < 3; m++) begin
-        gains[m] = mirror_active[m][magnitude_index(mirror_history[m])];
-      end
-      z = mirror_bypass ? x : predistort(mirror_history, gains);
-      u_observer.push(z);
-      tracker_z.push_back(z);
-      tracker_x.push_back(x);
-      tracker_count++;
     end
   end
 
   // PORT CHECKS
-  always @(negedge clk_core) begin
+  // Resets change at falling edges, so the rising edge sees bb_ready settled.
+  always @(posedge clk_core) begin
     if (rst_core_n === 1'b0 && bb_ready !== 1'b0) begin
       fail("bb_ready high while rst_core_n is low");
     end

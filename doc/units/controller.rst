@@ -127,7 +127,9 @@ the ingress, so that the first sample of a transmit slot already uses the swappe
   (five cycles).
 
 This gives GUARD = 2 + 1 + 5 = 8. The window rises in s + 8, one cycle after the new role
-holds. The ingress registers the window, so ``bb_ready`` rises in s + 9 at the earliest and
+holds. The table block as built acknowledges a swap one to four cycles after first seeing it
+(Tables region, section Swap), so its role holds from s + 6, two cycles before the window
+rises. The ingress registers the window, so ``bb_ready`` rises in s + 9 at the earliest and
 the first accepted sample reaches ``x_valid`` in s + 10 at the earliest, at a later sample
 boundary than the swap. The ingress has been clocked since the end of s + 2, so its sample
 phase is running when the window rises.
@@ -191,8 +193,8 @@ has fallen and after the acknowledge has fallen.
        low and no ring table access being decided or served
      - ``refresh_ack`` seen
    * - pass
-     - capture and refresh done, both exchanges closed, ``adapt_enable`` set, ``pass_ack``
-       low and no ring table access being decided or served
+     - capture and refresh done, the capture exchanges closed, ``adapt_enable`` set,
+       ``pass_ack`` low and no ring table access being decided or served
      - ``pass_ack`` seen
    * - reference capture
      - with the feedback request (below)
@@ -214,8 +216,9 @@ Adaptation sequence
 - IDLE moves to CAPTURE when ``adapt_enable`` and ``init_done`` are set, clearing the
   capture-done and refresh-done flags.
 - In CAPTURE the capture requests run, and the refresh is requested one cycle after the
-  first capture of the step starts. When both are done and their exchanges have closed, the
-  pass is requested and the step moves to PASS.
+  first capture of the step starts, or later if its acknowledge is still high then. When
+  both are done and the capture exchanges have closed, the pass is requested and the step
+  moves to PASS.
 - PASS moves to READY when ``pass_ack`` is seen. ``pass_error`` and ``pass_lag`` are latched
   then, and the pass count increments.
 - READY is ``update_ready``. The swap is requested at the next registered strobe. When
@@ -247,7 +250,9 @@ core cycles.
   to update, three clk_obs edges (12 cycles).
 - ``fb_idle`` crosses to the core in up to three cycles.
 
-That is 31 cycles, rounded up to 32. ``loop_delay`` follows LOOP_DELAY only while the capture
+That is 31 cycles, rounded up to 32. A request raised earlier would reach the obs side only
+when its gate opens, which would delay the feedback against the reference by more than the
+lag search's one sample. ``loop_delay`` follows LOOP_DELAY only while the capture
 state is idle, so it is static from the rise of ``fb_req`` until the obs side is seen idle
 again.
 
@@ -301,7 +306,12 @@ the registered address and the state of that cycle.
      - the exchange with the table block or the capture, then the response
 
 Error takes precedence over busy. ``cr_ack`` rises with ``cr_status`` and ``cr_rdata`` and
-stays high until the synchronised request is low. Status and data have no reset, so a response
+stays high until the synchronised request is low.
+
+A ring reset can drop the request and raise a new one while the core still serves the old
+access. The port notes any cycle in which the synchronised request is low before the response,
+completes the access (a write is performed), and returns to idle without raising ``cr_ack``.
+The new request is then taken as usual, so it never receives the old response. Status and data have no reset, so a response
 keeps its value through a core reset. For a register access or a refused one, ``cr_ack``
 rises on the third edge after the first edge that samples ``rc_req`` high. For an accepted
 table or capture access, ``ring_tbl_req`` or ``ring_cap_req`` rises on the fifth edge, and
@@ -325,13 +335,17 @@ driver on clk_ring. It covers:
 - every busy and error decision, bypass, ``mu_shift`` held through a pass, and the latched
   pass result;
 - a capture cut by the slot end and one timed out after an obs reset, both retried;
-- responders that hold their acknowledge for 400 and 1,500 cycles after the request falls;
+- responders that hold their acknowledge for 400 or 1,500 clocked cycles after the request
+  falls;
 - a ring access across a core reset, a response held through a core reset, a request raised in
-  the first cycle after reset and one raised during reset.
+  the first cycle after reset and one raised during reset, a request dropped and replaced
+  while its table access is pending, and the response latencies.
 
 Monitors flag a request that rises while its acknowledge is high, one that falls before its
 acknowledge (captures aside), ring table and capture fields that change while requested, a
 response that changes while acknowledged, ``loop_delay`` changing while ``fb_req`` is high,
-``mu_shift`` changing during a pass and gate enables that differ.
+``mu_shift`` changing during a pass, gate enables that differ, ``fb_req`` rising before the
+obs gate is open and ``pd_active`` high before the init has finished. The observation stub
+takes three clk_obs edges to open its gate, the worst case of its synchroniser.
 
-Synthesis with ``synth -top dpd_controller`` in Yosys gives 956 cells.
+Synthesis with ``synth -top dpd_controller`` in Yosys gives 964 cells.

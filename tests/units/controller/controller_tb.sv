@@ -267,6 +267,9 @@ module controller_tb;
   end
 
   // OBSERVATION STUB
+  // The gate enable takes three clk_obs edges, the worst case of the two-flop synchroniser
+  // with a metastable first stage.
+  logic obs_gate_sync0;
   logic obs_gate_sync1;
   logic obs_gate_sync2;
   logic fb_req_sync1;
@@ -277,10 +280,12 @@ module controller_tb;
 
   always @(posedge clk_obs or negedge obs_rst_n) begin
     if (!obs_rst_n) begin
+      obs_gate_sync0 <= 1'b1;
       obs_gate_sync1 <= 1'b1;
       obs_gate_sync2 <= 1'b1;
     end else begin
-      obs_gate_sync1 <= gate_en_obs;
+      obs_gate_sync0 <= gate_en_obs;
+      obs_gate_sync1 <= obs_gate_sync0;
       obs_gate_sync2 <= obs_gate_sync1;
     end
   end
@@ -847,14 +852,14 @@ module controller_tb;
 
   // SLOW ACKNOWLEDGE RELEASE
   // Responders keep their ack long after req falls, across slot strobes and closed gates.
-  task automatic slow_release_run(input string name, input int swap_hold, input int other_hold);
+  task automatic slow_release_run(input string name, input int holds [0:5]);
     int strobe_cycle;
     int start_monitor;
     logic [31:0] counts_word;
 
     start_fresh(1'b1);
     start_monitor = monitor_errors;
-    ack_hold = '{swap_hold, swap_hold, swap_hold, other_hold, other_hold, other_hold};
+    ack_hold = holds;
     for (int slot = 0; slot < 10; slot++) begin
       strobe(1'b1, strobe_cycle);
       ticks(8);
@@ -1011,8 +1016,9 @@ module controller_tb;
     end
     decision_cases();
     abandon_cases();
-    slow_release_run("slow release of every ack", 400, 400);
-    slow_release_run("slow release of swap, refresh and pass acks", 1500, 0);
+    slow_release_run("slow release of every ack", '{400, 400, 400, 400, 400, 400});
+    slow_release_run("slow release of the refresh ack", '{0, 1500, 0, 0, 0, 0});
+    slow_release_run("slow release of swap and pass acks", '{1500, 0, 1500, 0, 0, 0});
     ring_reset_cases();
     report("protocol monitors", monitor_errors == 0);
     $display("%0d passed, %0d failed", passed, failed);

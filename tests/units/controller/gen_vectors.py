@@ -1,5 +1,3 @@
-"""Write the slot sequence vectors of the controller unit test."""
-
 import argparse
 import pathlib
 import random

@@ -1,5 +1,4 @@
 #!/bin/sh
-# Controller unit test: slot vectors from the model, then directed handshake and ring cases.
 set -e
 
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -7,6 +6,7 @@ BUILD="$ROOT/build/controller"
 CYCLES=40000
 INIT_LATENCY=40
 
+export PYTHONDONTWRITEBYTECODE=1
 mkdir -p "$BUILD"
 cd "$ROOT"
 

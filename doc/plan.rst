@@ -1,0 +1,281 @@
+=================
+dpd_tx plan
+=================
+
+dpd_tx is one transmit chain of the radio-over-fiber remote-head driver. It takes complex
+baseband from the fronthaul deframer at 265.625 MS/s, predistorts it with a three-tap LUT memory
+polynomial, interpolates it by 32 to 8.5 GS/s real at fs/4, and turns it into a 1-bit bandpass
+sigma-delta stream of 8 bits per core cycle for the 8.5 Gb/s serializer. A capture of the
+observation link and an indirect-learning adaptation engine keep the predistorter's gain tables
+current, and a register ring node gives the chip's controller access to registers, tables and
+captures. The block is implemented flat in ASAP7 at 1.0625 GHz with 14 SRAM macros.
+
+This document is the specification. What is seen at the ports and registers is specified in the
+interface specification (Interface). The review of the plan and its findings are kept in the
+design review table (Design review).
+
+Data flow
+=========
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - rate
+     - format
+     - region
+   * - ingress
+     - one complex sample every 4 cycles
+     - 16-bit I and Q
+     - tbl
+   * - predistorter
+     - one sample every 4 cycles
+     - 16-bit I and Q
+     - tbl
+   * - HB1, HB2
+     - x2, x2
+     - complex
+     - mod
+   * - CIC and fs/4 mixer
+     - 8 real samples a cycle
+     - 12-bit real
+     - mod
+   * - modulator
+     - 8 bits a cycle
+     - 1-bit
+     - mod
+   * - reference capture
+     - 1,024 samples of z
+     - two samples a 64-bit word
+     - cap
+   * - feedback capture
+     - 1,024 observation samples
+     - two samples a 64-bit word
+     - cap (read), obs (write)
+   * - adaptation
+     - 6 complex MACs a sample over ``ADAPT_LANES`` lanes
+     - 16-bit tables
+     - adp
+
+The chain latencies, in core cycles, are 19 from ``x_valid`` to ``z_valid`` (Tables region,
+Predistorter), 13 from ``z_valid`` to the interpolator output (Interpolator) and 43 from the
+interpolator output to ``ser_data`` (Modulator).
+
+Size and lane count
+===================
+
+We counted the cells of each unit at the first synthesis, with each unit synthesised alone by
+the flow's script at the slow corner (``flow/synth.tcl`` with the unit as top, macros as black
+boxes and counted as one cell each). The whole design at two lanes gave 85,781 cells in the
+flat synthesis of the same script.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+   * - predistorter, six table ports and macros
+     - 15,451
+   * - ingress
+     - 472
+   * - interpolator
+     - 10,367
+   * - modulator
+     - 18,549
+   * - capture and eight macros
+     - 2,762
+   * - controller
+     - 1,740
+   * - ring node
+     - 1,098
+   * - adaptation at 1, 2 and 3 lanes
+     - 28,723, 37,583, 45,959
+   * - total at 1, 2 and 3 lanes
+     - 79,162, 88,022, 96,398
+
+The planned size is about 48,000 cells. Every lane count lands above it, so we set
+``ADAPT_LANES`` to 1, which comes nearest. A complex multiplier of the form used here (four
+16-bit products, three pipeline stages) maps to about 8,000 cells, against the plan's estimate of
+5,500 for a whole lane. The predistorter, the adaptation lane and the adaptation's energy unit
+each hold one, and the two magnitude index units hold about 3,400 cells each. The figure is
+within the specification's ceiling of 96,000 cells. At one lane a pass takes 6,302 cycles
+(Adaptation, measured pass cycles), within the goal of 6,500 lane-cycles.
+
+Clocks and gating
+=================
+
+``clk_core`` enters at the bottom edge just left of the keep-out. A trunk takes it to the die
+centre and from there to five legs. Four legs end in the regional clock gates of tbl, mod, cap
+and adp, each placed in the middle of its region. The fifth leg ends in a gate of the same cell
+whose enable is a flop that ``rst_core_n`` sets asynchronously (``dpd_leg_enable``). It clocks
+the controller, the slot-strobe port registers and the core reset synchroniser, which must run
+while the other regions are stopped. The gate makes this leg's delay match the other four. A
+flop that only a synchronous reset could set would be able to power up at 0 behind its own
+closed gate, so the asynchronous set is needed.
+
+The gate enables are registers in the controller, one for each gate and kept apart in
+synthesis, that drive the gates with no logic between. All four core gates open and close on
+the same edge, so paths between the gated regions are ordinary single-cycle paths, and a
+read-modify-write that spans tbl and adp is frozen whole. Every command and completion between
+the controller and a gated region is a level request and acknowledge, each held until it is
+answered and acted on once. A pulse would be lost when the gates close and repeated when a
+stopped region holds it.
+
+Each gate is an ``ICGx2`` behind ``dpd_clock_gate``, with ``test_mode`` on its test enable. The
+trunk is balanced so that the four gate outputs arrive within 25 ps of each other, and the trees
+below the five legs are balanced against each other so that every flop and macro clock pin of
+``clk_core`` sees at most 350 ps of insertion and 80 ps of skew. The SRAM clock pins are taken off
+the tree before tree synthesis and joined to their region's register tree afterwards.
+
+``clk_obs`` enters at the top edge over the feedback capture and splits at once. The ungated
+branch clocks the obs reset synchroniser and the two-flop synchroniser of the obs gate's enable,
+whose flops an obs reset sets, so the obs side runs while it is in reset. The gated branch
+clocks the feedback capture's write side. ``clk_ring`` clocks the ring node alone.
+
+Slots, guard and drain
+======================
+
+The slot timing is specified cycle by cycle in Interface (Slot timing), and the controller's
+section derives its two counts. We restate the derivation here.
+
+The guard is 8 cycles. From the cycle of a transmit strobe at the port, the strobe register and
+then the gate enables and the swap request take two cycles, the first edge of a stopped region
+comes one cycle later, and the table block needs one input register and up to four cycles to
+reach the next sample boundary before the swapped role is in force.
+
+The drain is 192 cycles. After the window falls the last accepted sample can wait 8 cycles in
+the skid buffer and 5 more for its slot, the predistorter takes 19 cycles and needs two more
+samples (8 cycles) before its memory taps hold zeros, the interpolator's filters hold zeros 69
+cycles after their last non-zero input, and the modulator's block schedule and output assembly
+take 48 cycles. That sums to 157 cycles, and the remaining 35 cycles are margin for later
+pipeline changes.
+
+Resets
+======
+
+Each domain has its own reset with a synchroniser (asynchronous assertion, release after two
+edges of its clock). Every other register uses a synchronous reset, because ASAP7's scan flops
+have none. What a reset of one domain alone does to the other two, and the minimum length of
+each reset, are specified in Interface (Resets). In short:
+
+- ``rst_core_n`` must cover two ``clk_core`` edges. It opens every core gate, forces ``bb_ready``
+  low at once, abandons a capture in progress and makes the ring node answer an access with an
+  error after its time-out.
+- ``rst_obs_n`` must cover two ``clk_obs`` edges. It opens the obs gate, cancels a feedback
+  capture, and the core abandons the capture when no acknowledge comes within its bound.
+- ``rst_ring_n`` must cover two ``clk_ring`` edges. The ring node drops its input, waits for a gap,
+  and the core end drops its acknowledge by itself once the request is low.
+
+After its own reset each receiving side of a crossing treats a request that is already high as
+stale and starts nothing until it has seen it low.
+
+Adaptation schedule
+===================
+
+The pass runs over samples 3 to 1,022, so that every tap at every lag of the search reads a
+captured sample. It needs six complex MACs a sample, so on L lanes a sample takes 6/L cycles and
+the pass 6,120/L cycles plus the lag search and the pipeline fill. Against the goal of 6,500
+lane-cycles that leaves 126, 190 and 380 cycles for search and fill at three, two and one lanes.
+The measured figures are 115, 150 and 188 cycles (Adaptation, measured pass cycles). The
+shadow copy gives every slot to the pass, so at three lanes its port is busy in every cycle, and
+only the active copy reserves the predistorter's slot.
+
+The order after a swap is fixed: the shadow tables are refreshed from the active ones, then the
+capture runs, then the pass. The refresh (348 cycles) runs during the capture's first 256
+samples, so it adds nothing to the pass. A capture is never started while an update waits for its
+swap.
+
+Modulator block and overlap
+===========================
+
+A block is 32 kept samples and 8 overlap samples, 40 cycles on one sub-modulator, and a new
+block starts every 4 cycles, so ten sub-modulators keep up with 8 samples a cycle. The loop is
+the bandpass form of a second-order loop, noise transfer function (1 + z^-2)^2, with its states
+saturating at 14 bits.
+
+The modelled in-band SQNR (``python3 model/sqnr.py``, band fs/4 plus and minus 100 MHz, tone at
+fs/4 + 23 MHz, 65,536-point FFT) is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tone level
+     - serial loop
+     - block-parallel, 32 + 8
+   * - 0 dBFS
+     - 46.7 dB
+     - 19.3 dB
+   * - -6 dBFS
+     - 44.3 dB
+     - 13.4 dB
+   * - -20 dBFS
+     - 31.0 dB
+     - -0.2 dB
+
+The block-parallel noise floor sits about 19 dB below a full-scale tone at every level. Each block
+starts from a state left by a block 320 samples earlier, and a loop whose noise zeros lie exactly
+at fs/4 never forgets its starting state, so the 8 overlap samples cannot settle it. Scratch runs
+of the same model showed no gain from longer overlap and about 3 dB for each doubling of the
+block length. This is a property of the block-parallel architecture as planned, not of this
+implementation, and it stands as an open finding (S5 in Design review). Changing the block or
+the loop structure is an architecture change that needs its own review.
+
+Floorplan
+=========
+
+The die is a rectangle of width 1.6 times its height. The keep-out takes the bottom-right corner,
+25% of the width by 30% of the height, with no cells, no M1 to M7 routing and no straps. The
+outline is set by 52% starting utilisation, counted as the cell area of the scan-inserted netlist
+plus 4,675 um² of macros, over the core area less the keep-out. The flow computes the outline
+from the synthesised netlist (``flow/floorplan.tcl``), and the figures of the current outline
+are in runs/.
+
+The regions follow the data flow. The gain tables sit in the top-left between the predistorter
+and the adaptation, in facing pairs across channels that hold the table-port logic. The capture
+region takes the top-right under the observation pins, with the four feedback macros in a row and
+the four reference macros below them as two facing pairs, beside the adaptation, which reads
+both captures once a sample. The interpolator and modulator run along the bottom edge left of the
+keep-out and rise above its top edge, with the modulator's output register at the ``ser_data``
+pins. The ring node sits at the right edge above the keep-out. The macros are placed R0 or MY and
+never rotated, since all their pins lie on one long edge.
+
+The pin orders facing the serializer and the deframer are written in Integration.
+
+Timing budget
+=============
+
+At SS, 0.63 V and 100 C, a core period of 941 ps less 28 ps of setup uncertainty, about 45 ps of 5%
+derate, a scan flop's setup and clock-to-output (about 110 ps) leaves about 750 ps, and we plan
+about 650 ps of logic a stage after placement. The 16-bit multipliers therefore take three
+stages, and the squares and root of the magnitude index six, which costs only latency. An SRAM
+read (218 ps typical, 240 ps with its 10% derate) goes straight into a register beside the macro.
+The sub-modulator loop has one add on every register-to-register path. Hold uncertainty is 8 ps
+at FF. SLVT is held to 35% of the cells, so LVT is the base.
+
+Units
+=====
+
+.. include:: units/tables.rst
+
+.. include:: units/interpolator.rst
+
+.. include:: units/modulator.rst
+
+.. include:: units/capture.rst
+
+.. include:: units/adaptation.rst
+
+.. include:: units/controller.rst
+
+.. include:: units/ring.rst
+
+Verification
+============
+
+The bit-exact reference model is the Python under ``model/``, one file for each unit and
+``model/dpd_tx_model.py`` for the chain. The self-checking top-level testbench (``tb/``) is
+written from this specification and checks ``ser_data`` bit for bit against vectors from the
+model (``tests/cases/``), and the adaptation pass against its own reference of the pass
+arithmetic, from captures and tables read back over the ring. Each unit also has a unit test
+(``tests/units/NAME/run.sh``) against its model. The runs and what each covers are listed in the
+README.
