@@ -16,6 +16,10 @@ repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
 estimate_parasitics -placement
 repair_design
 
+# TIMING REPAIR
+# Setup only. Hold waits for the clock tree.
+repair_timing -setup -setup_margin 5
+
 # DETAILED PLACEMENT
 detailed_placement
 optimize_mirroring
@@ -25,7 +29,7 @@ check_supplies
 
 # REPORTS
 estimate_parasitics -placement
-report_design_area > $reports/3_place_area.txt
+report_design_area
 report_tns > $reports/3_place_timing.txt
 report_wns >> $reports/3_place_timing.txt
 report_worst_slack -max >> $reports/3_place_timing.txt

@@ -54,15 +54,17 @@ setattr -unset init
 
 hierarchy -check -top $design
 
-# A register whose output the RTL marks keep is mapped to its flop here, before any optimisation. The leg
-# enable's flop always holds 1 and would fold into a constant even with keep set, and the timer passes no
-# rising edge through a clock gate whose enable is constant, so the controller would go untimed.
+# A register whose output the RTL marks keep is mapped to its flop here, before any optimisation, with the
+# inversion on its input so that nothing follows it. Otherwise equal gate enables merge, and the leg
+# enable's flop, which always holds 1, folds into a constant even with keep set. The timer passes no rising
+# edge through a clock gate whose enable is constant, so the controller would go untimed.
 select -set kept w:* a:keep %i %ci1 {t:$*dff*} %i
 select -assert-min 1 @kept
 opt_dff -keepdc @kept
 simplemap @kept
 techmap -map flow/keep_flop.v w:* a:keep %i %ci1
 select -assert-none w:* a:keep %i %ci1 {t:$_*DFF*} %i
+yosys rename -wire w:* a:keep %i %ci1 t:DFF* %i
 
 # GENERIC SYNTHESIS
 # The stock adder map and ABC's generic pass give slow adders at this size, so both are left out.

@@ -13,7 +13,7 @@ import predistorter  # noqa: E402
 
 # TIMING
 RESET_SYNC_EDGES = 2          # rst_core_n release to the first edge out of reset
-PD_LATENCY = getattr(predistorter, "LATENCY", None)
+PD_LATENCY = getattr(predistorter, "LATENCY", 19)   # x_valid to z_valid, section Predistorter
 INIT_LATENCY = 260            # any value past the first transmit strobe gives the same ports
 SER_RESET = modulator.SER_IDLE
 

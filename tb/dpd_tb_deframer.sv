@@ -167,7 +167,6 @@ module dpd_tb_deframer (
     samples = original;
     next_sample = 0;
     supply = 1'b0;
-    bb_valid <= 1'b0;
     strobe_edges.delete();
     strobe_types.delete();
     supply_edges.delete();

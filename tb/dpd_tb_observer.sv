@@ -51,9 +51,7 @@ module dpd_tb_observer (
   // A new loop delay takes effect at once, as after a change of fiber.
   task automatic set_loop_delay(input int samples);
     loop_delay = samples;
-    if (reading) begin
-      read_index = written - samples;
-    end
+    reading = 1'b0;
   endtask
 
   task automatic push(input sample_t z, input longint source);
