@@ -49,6 +49,7 @@
       "tb/dpd_tb_ring_master.sv",
       "tb/dpd_tb_chain_check.sv",
       "tb/dpd_tb_adapt_ref.sv",
+      "tb/dpd_tb_sequencer.sv",
       "tb/dpd_tx_tb.sv"
     ],
     "inc": [],

@@ -5,16 +5,14 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-import adaptation  # noqa: E402
 import controller  # noqa: E402
 import interpolator  # noqa: E402
 import modulator  # noqa: E402
 import predistorter  # noqa: E402
 
 # TIMING
-RESET_SYNC_EDGES = 2          # rst_core_n release to the first edge out of reset
 PD_LATENCY = getattr(predistorter, "LATENCY", 19)   # x_valid to z_valid, section Predistorter
-INIT_LATENCY = 260            # any value past the first transmit strobe gives the same ports
+INIT_LATENCY = 257            # init request to init_ack, section Initialisation of the tables region
 SER_RESET = modulator.SER_IDLE
 
 
@@ -57,8 +55,6 @@ def run_chain(samples, schedule, cycles, tables=None, init_latency=INIT_LATENCY,
     default). Returns bb_ready and ser_data per cycle, the cycles in which a sample was accepted,
     and the streams x, z and u of the gated regions.
     """
-    if pd_latency is None:
-        raise RuntimeError("the predistorter model gives no x_valid to z_valid latency")
     if tables is None:
         tables = predistorter.active_tables(predistorter.init_tables(), 0)
 
@@ -119,7 +115,7 @@ def run_chain(samples, schedule, cycles, tables=None, init_latency=INIT_LATENCY,
     groups[offset:offset + count] = rows[:count]
     running_ser = modulator.modulate([list(row) for row in groups], running_idle)
 
-    # back to port cycles; the port register holds while its gate is closed
+    # port cycles, the port register holding while its gate is closed
     ser = np.zeros(cycles, dtype=np.int64)
     edges = 0
     for cycle in range(cycles):
@@ -156,25 +152,3 @@ def slot_lengths(schedule):
         if tx and k + 1 < len(strobes):
             lengths.append(strobes[k + 1][0] - cycle)
     return lengths
-
-
-# ADAPTATION
-
-def adapt(z, y, active, mu_shift):
-    """Lag, updated shadow tables and pass_error of one pass after a refresh."""
-    return adaptation.adaptation(z, y, active, adaptation.refresh(active), mu_shift)
-
-
-# PA
-
-def pa(sample, compression, phase_slope):
-    """PA model of the testbench: gain and phase follow |z|^2 / 2^15, integer arithmetic."""
-    z_i, z_q = int(sample[0]), int(sample[1])
-    power = (z_i * z_i + z_q * z_q) >> 15
-    gain = 16384 - ((power * compression) >> 15)
-    angle = (power * phase_slope) >> 15
-    cosine = 16384 - ((angle * angle) >> 15)
-    gain_i = (gain * cosine) >> 14
-    gain_q = (gain * angle) >> 14
-    return (predistorter.sat16(predistorter.round14(z_i * gain_i - z_q * gain_q)),
-            predistorter.sat16(predistorter.round14(z_i * gain_q + z_q * gain_i)))

@@ -180,9 +180,15 @@ def fullscale():
         print(f"fullscale: {saturated} of {len(z)} predistorter outputs saturate")
 
 
+def slot_timing():
+    """Guard, drain and init lengths for the testbench's copy of the slot sequencer."""
+    write_words(os.path.join(CASES, "slot_timing.hex"),
+                [chain.controller.GUARD, chain.controller.DRAIN_CYCLES, chain.INIT_LATENCY], 8)
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("cases", nargs="*", default=["workload", "rxslot", "slots", "fullscale"])
+    parser.add_argument("cases", nargs="*", default=["slot_timing", "workload", "rxslot", "slots", "fullscale"])
     args = parser.parse_args()
     os.makedirs(CASES, exist_ok=True)
     for name in args.cases:

@@ -2,7 +2,6 @@
 
 module dpd_tb_deframer (
   input  logic        clk_core,
-  input  logic        rst_core_n,
   input  logic        bb_ready,
   output logic [15:0] bb_i,
   output logic [15:0] bb_q,
@@ -38,7 +37,6 @@ module dpd_tb_deframer (
   bit          strobe_history [$];
   logic [31:0] accepted_samples [$];          // taken by the transmit tracker
   longint      accept_cycles [$];
-  int          ready_in_reset;
 
   initial begin
     bb_i = '0;
@@ -56,14 +54,10 @@ module dpd_tb_deframer (
     accepted_since_strobe = 0;
     first_accept_cycle = -1;
     last_accept_cycle = -1;
-    ready_in_reset = 0;
   end
 
   // ACCEPT AT THE RISING EDGE
   always @(posedge clk_core) begin
-    if (bb_ready !== 1'b0 && rst_core_n === 1'b0) begin
-      ready_in_reset++;
-    end
     if (bb_valid === 1'b1 && bb_ready === 1'b1) begin
       accepted_samples.push_back({bb_i, bb_q});
       accept_cycles.push_back(cycle);

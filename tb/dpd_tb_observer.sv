@@ -1,7 +1,6 @@
 `timescale 1ns/1ps
 
 module dpd_tb_observer (
-  input  logic        clk_core,
   input  logic        clk_obs,
   input  logic        rst_obs_n,
   output logic [31:0] obs_data,
@@ -19,19 +18,18 @@ module dpd_tb_observer (
   bit          enable = 1'b1;
 
   // DELAY LINE
-  // The core side writes what the transmitter sends in every sample period of four core cycles,
-  // zero while the chain is stopped, and the obs side reads one entry every obs cycle, so the line
-  // is a delay in time. line_source holds the predistorter sample of each entry, or -1.
-  sample_t     line [LINE];
-  longint      line_source [LINE];
+  // Each predistorter output is entered with the time at which the transmitter sends it. The obs
+  // side samples, at each of its edges, the last sample sent one loop delay earlier, or silence
+  // when the chain has stopped, so the obs phase decides which sample it sees, as it would on air.
+  sample_t     line [LINE];                   // by predistorter sample, modulo the line
+  realtime     line_time [LINE];
   longint      written;
-  longint      read_index;
-  bit          reading;
+  longint      read_index;                    // next entry not yet due
+  realtime     sample_period;
 
   // OBSERVATION RECORD
-  longint      obs_cycle;
-  sample_t     sent [LINE];                   // by valid sample, modulo the line
-  longint      sent_source [LINE];            // line index each valid sample came from
+  sample_t     sent [LINE];                   // by valid observation sample, modulo the line
+  longint      sent_source [LINE];            // predistorter sample it answers, or -1
   realtime     sent_time [LINE];
   longint      valid_count;
 
@@ -40,44 +38,43 @@ module dpd_tb_observer (
     obs_valid = 1'b0;
     written = 0;
     read_index = 0;
-    reading = 1'b0;
-    obs_cycle = 0;
     valid_count = 0;
-    foreach (line[k]) begin
-      line[k] = '0;
-    end
+    sample_period = 3.764704ns;
   end
 
-  // A new loop delay takes effect at once, as after a change of fiber.
   task automatic set_loop_delay(input int samples);
     loop_delay = samples;
-    reading = 1'b0;
   endtask
 
-  task automatic push(input sample_t z, input longint source);
+  task automatic push(input sample_t z, input realtime sent_at, input realtime period);
     line[written % LINE] = z;
-    line_source[written % LINE] = source;
+    line_time[written % LINE] = sent_at;
+    sample_period = period;
     written++;
   endtask
-
-  always @(posedge clk_obs) begin
-    obs_cycle <= obs_cycle + 1;
-  end
 
   // DRIVE AT THE FALLING EDGE
   always @(negedge clk_obs) begin
     sample_t y;
-    if (!reading && written > loop_delay + 4) begin
-      read_index = written - loop_delay;
-      reading = 1'b1;
-    end
-    if (reading && enable) begin
-      y = pa_model(line[read_index % LINE], compression, phase_slope);
+    longint source;
+    realtime seen;
+    seen = $realtime - loop_delay * sample_period;
+    while (read_index < written && line_time[read_index % LINE] <= seen) begin
       read_index++;
+    end
+    source = read_index - 1;
+    if (source < 0 || read_index + LINE / 2 < written || seen - line_time[source % LINE] >= sample_period) begin
+      source = -1;
+    end
+    y = '0;
+    if (source >= 0) begin
+      y = pa_model(line[source % LINE], compression, phase_slope);
+    end
+    if (enable) begin
       obs_data <= sample_word(y);
       obs_valid <= 1'b1;
       sent[valid_count % LINE] = y;
-      sent_source[valid_count % LINE] = line_source[(read_index - 1) % LINE];
+      sent_source[valid_count % LINE] = source;
       sent_time[valid_count % LINE] = $realtime;
       valid_count++;
     end else begin

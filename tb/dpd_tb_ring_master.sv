@@ -9,11 +9,10 @@ module dpd_tb_ring_master (
   input  logic       ring_out_valid
 );
 
-  localparam logic [3:0] OP_READ = 4'd1;
-  localparam logic [3:0] OP_WRITE = 4'd2;
-
   import dpd_tb_arith_pkg::*;
 
+  localparam logic [3:0] OP_READ = 4'd1;
+  localparam logic [3:0] OP_WRITE = 4'd2;
   localparam int MAX_BYTES = 16;
 
   typedef ring_packet_t packet_t;
@@ -23,7 +22,6 @@ module dpd_tb_ring_master (
   packet_t responses [$];
   packet_t forwarded [$];
   int      errors;
-  int      malformed;
   int      timeout_cycles = 4000;
   logic [3:0] next_tag;
 
@@ -31,14 +29,12 @@ module dpd_tb_ring_master (
   longint  last_send_end;                     // cycle of its last byte
   longint  last_reply_start;
   realtime last_send_end_time;
-  realtime last_reply_time;
 
   initial begin
     ring_in_data = 8'h00;
     ring_in_valid = 1'b0;
     cycle = 0;
     errors = 0;
-    malformed = 0;
     next_tag = 4'd0;
   end
 
@@ -146,7 +142,6 @@ module dpd_tb_ring_master (
     end
     if (found) begin
       last_reply_start = response.start_cycle;
-      last_reply_time = $realtime;
     end
   endtask
 
@@ -182,7 +177,6 @@ module dpd_tb_ring_master (
     end
     if (!well_formed(response, op == OP_READ)) begin
       $display("BENCH FAIL malformed ring response, %0d bytes, first 0x%02h", response.length, response.bytes[7:0]);
-      malformed++;
       errors++;
     end
     status = response.bytes[15:12];
@@ -213,12 +207,5 @@ module dpd_tb_ring_master (
       end
     end
   endtask
-
-  function automatic logic [3:0] take_tag();
-    logic [3:0] tag;
-    tag = next_tag;
-    next_tag = next_tag + 4'd1;
-    return tag;
-  endfunction
 
 endmodule

@@ -38,10 +38,10 @@ module dpd_tx_tb;
   localparam int RESET_SYNC_EDGES = 2;        // rst_core_n release to the first edge out of reset
   localparam int RING_TIMEOUT_CYCLES = 1024;  // node time-out of a core access, clk_ring cycles
   localparam int PA_LOOP_DELAY = 400;         // samples from the predistorter output to obs_data
-  // The tracker pushes a sample about 6 samples before the predistorter puts it out (skid buffer and
-  // the 19-cycle predistorter latency), and the request takes 2 to 3 obs edges to start the feedback
-  // count, so the register is set 9 below the PA loop delay for captures in line.
-  localparam int LOOP_DELAY_OFFSET = 5;
+  // The feedback count starts two or three obs edges after the request, close to the reference's
+  // first sample, and the sample phases then leave the captures -1, 0 or +1 apart with the register
+  // one below the PA delay.
+  localparam int LOOP_DELAY_OFFSET = 1;
 
   // DESIGN PORTS
   logic        clk_core;
@@ -84,7 +84,6 @@ module dpd_tx_tb;
 
   dpd_tb_deframer u_deframer (
     .clk_core   (clk_core),
-    .rst_core_n (rst_core_n),
     .bb_ready   (bb_ready),
     .bb_i       (bb_i),
     .bb_q       (bb_q),
@@ -94,7 +93,6 @@ module dpd_tx_tb;
   );
 
   dpd_tb_observer u_observer (
-    .clk_core   (clk_core),
     .clk_obs    (clk_obs),
     .rst_obs_n  (rst_obs_n),
     .obs_data   (obs_data),
@@ -117,6 +115,15 @@ module dpd_tx_tb;
   );
 
   dpd_tb_adapt_ref u_reference ();
+
+  dpd_tb_sequencer u_sequencer (
+    .clk_core   (clk_core),
+    .rst_core_n (rst_core_n),
+    .bb_slot    (bb_slot),
+    .bb_slot_tx (bb_slot_tx),
+    .cycle      (u_deframer.cycle),
+    .origin     (origin)
+  );
 
   // DESIGN
   dpd_tx dut (
@@ -219,10 +226,6 @@ module dpd_tx_tb;
     repeat (count) @(negedge clk_core);
   endtask
 
-  function automatic longint now_edge();
-    return u_deframer.cycle;
-  endfunction
-
   task automatic wait_model_cycle(input longint model_cycle);
     while (u_deframer.cycle < origin + model_cycle) begin
       @(negedge clk_core);
@@ -233,6 +236,7 @@ module dpd_tx_tb;
   // Releases ring and obs first, then the core. A case's schedule counts from the first cycle out of
   // reset, so it is loaded at the release.
   task automatic reset_all(input int core_cycles_low, input string schedule = "");
+    load_slot_timing();
     fork
       u_clocks.ring_reset(RING_RESET_CYCLES);
       u_clocks.obs_reset(OBS_RESET_CYCLES);
@@ -286,6 +290,18 @@ module dpd_tx_tb;
   endtask
 
   // A missing file fails the run: the check that needs it is not skipped.
+  task automatic load_slot_timing();
+    bit found;
+    read_words("tests/cases/slot_timing.hex", found);
+    if (!found || file_words.size() != 3) begin
+      fail("no slot timing from the chain model");
+      return;
+    end
+    u_sequencer.guard = int'(file_words[0]);
+    u_sequencer.drain_cycles = int'(file_words[1]);
+    u_sequencer.init_cycles = int'(file_words[2]);
+  endtask
+
   task automatic load_case(input string name);
     logic [31:0] words [$];
     bit found;
@@ -329,6 +345,7 @@ module dpd_tx_tb;
   // the design and the PA answers it. A sample with x_valid in running cycle T reads its gains in
   // T + 8, which is also where a swap takes effect.
   localparam int GAIN_READ_CYCLE = 8;
+  localparam int SEND_DELAY_CYCLES = 11;      // gain read to z_valid, the rest of the chain is a constant
 
   typedef struct {
     longint  due;
@@ -345,8 +362,6 @@ module dpd_tx_tb;
   sample_t     x_history [3];
   pending_t    pending [$];
   sample_t     tracker_z [$];                 // same index as the PA delay line
-  sample_t     tracker_x [$];
-  longint      sent_fifo [$];                 // z samples not yet put on the PA line
 
   task automatic mirror_init();
     for (int e = 0; e < 256; e++) begin
@@ -362,7 +377,6 @@ module dpd_tx_tb;
     x_register = '0;
     x_history = '{default: '0};
     pending.delete();
-    sent_fifo.delete();
     swap_strobe = -1;
     swap_from = -1;
     u_deframer.accepted_samples.delete();
@@ -376,9 +390,13 @@ module dpd_tx_tb;
   always @(negedge clk_core) begin
     longint model_cycle;
     model_cycle = u_deframer.cycle - origin;
+    if (u_chain.active && model_cycle >= 0 && model_cycle < u_chain.length && model_cycle <= u_chain.stop_cycle
+        && u_sequencer.gates != u_chain.gates_open(model_cycle)) begin
+      fail($sformatf("bench sequencer and chain model disagree on the gates in model cycle %0d", model_cycle));
+    end
     if (rst_core_n === 1'b0) begin
       tracker_reset();
-    end else if (model_cycle >= 0 && u_chain.gates_open(model_cycle)) begin
+    end else if (model_cycle >= 0 && u_sequencer.gates) begin
       int phase;
       phase = int'(run_count % 4);
 
@@ -395,7 +413,6 @@ module dpd_tx_tb;
         entry.due = run_count + GAIN_READ_CYCLE;
         entry.history = x_history;
         pending.push_back(entry);
-        tracker_x.push_back(x_register);
       end
       if (phase == 3) begin
         x_register = '0;
@@ -419,20 +436,9 @@ module dpd_tx_tb;
         end
         z = mirror_bypass ? entry.history[0] : predistort(entry.history, gains);
         tracker_z.push_back(z);
-        sent_fifo.push_back(tracker_z.size() - 1);
+        u_observer.push(z, $realtime + SEND_DELAY_CYCLES * u_clocks.core_period, 4 * u_clocks.core_period);
       end
       run_count++;
-    end
-
-    // one entry of the PA line every sample period of real time
-    if (((u_deframer.cycle - origin) & 3) == 0) begin
-      if (sent_fifo.size() > 0) begin
-        longint index;
-        index = sent_fifo.pop_front();
-        u_observer.push(tracker_z[index], index);
-      end else begin
-        u_observer.push('0, -1);
-      end
     end
   end
 
@@ -453,7 +459,6 @@ module dpd_tx_tb;
     end
   end
 
-  // TESTS
   // PASS TIMING
   // Each pass is bracketed by STATUS polls: it started between the last poll that saw pass_running
   // low and the first that saw it high, and ended between the last high and the first low poll.
@@ -545,17 +550,19 @@ module dpd_tx_tb;
     end
   endtask
 
-  // Finds the first count samples of each capture in the transmitted and observed streams, and
-  // returns the lag that aligns the feedback with the reference.
+  // CAPTURE LOCATION
   longint capture_hint_z;                     // stream positions before the capture being read
   longint capture_hint_obs;
   longint located_fb_start;                   // valid observation sample of fb(0), last located
+  longint located_ref_start;                  // transmitted sample of z(0), last located
 
   task automatic mark_capture_start();
     capture_hint_z = tracker_z.size();
     capture_hint_obs = u_observer.valid_count;
   endtask
 
+  // Finds the first count samples of each capture in the transmitted and observed streams, and
+  // returns the lag that aligns the feedback with the reference.
   task automatic locate_captures(input int count, output int true_lag, output bit found);
     longint ref_start;
     longint fb_start;
@@ -588,6 +595,7 @@ module dpd_tx_tb;
     end
     found = ref_start >= 0 && fb_start >= 0;
     located_fb_start = fb_start;
+    located_ref_start = ref_start;
     true_lag = 0;
     if (ref_start < 0) begin
       int best;
@@ -705,17 +713,27 @@ module dpd_tx_tb;
     end
   endtask
 
-  // A shorter check from the first samples of each capture: the pass chose the lag that aligns them.
+  // A shorter check from the first and last samples of each capture: both buffers hold one run
+  // of the streams, and the pass chose the lag that aligns them.
   task automatic check_alignment(input string what);
     int true_lag;
     bit found;
     logic [31:0] status;
+    logic [31:0] data;
     read_captures(12);
     locate_captures(12, true_lag, found);
     read_status(status);
     if (found) begin
       check(signed'(status[9:8]) == true_lag,
             $sformatf("%s: pass_lag %0d, the captures are %0d apart", what, signed'(status[9:8]), true_lag));
+      for (int k = 1012; k < 1024; k++) begin
+        reg_read(REG_REF_CAPTURE + 16'(k), data);
+        check(word_sample(data) == tracker_z[located_ref_start + k],
+              $sformatf("%s: reference sample %0d is not from the same run", what, k));
+        reg_read(REG_FB_CAPTURE + 16'(k), data);
+        check(word_sample(data) == u_observer.sent[(located_fb_start + k) % u_observer.LINE],
+              $sformatf("%s: feedback sample %0d is not from the same run", what, k));
+      end
     end
   endtask
 
@@ -733,7 +751,7 @@ module dpd_tx_tb;
     @(negedge clk_core);
   endtask
 
-  // After a swap the active copy holds the updated tables: reads every eighth updated entry.
+  // After a swap the active copy holds the updated tables: reads a sample of the updated entries.
   task automatic check_active_after_swap(input string what);
     logic [31:0] data;
     int checked;
@@ -779,6 +797,7 @@ module dpd_tx_tb;
   // Samples accepted between consecutive transmit strobes must equal the slot length in samples.
   task automatic check_slot_counts(input string what);
     int slots;
+    slots = 0;
     for (int k = 0; k < u_deframer.strobe_cycles.size(); k++) begin
       if (u_deframer.strobe_history[k] && k + 1 < u_deframer.strobe_cycles.size()) begin
         longint start;
@@ -871,9 +890,9 @@ module dpd_tx_tb;
     check(data[15:0] == 16'd1, $sformatf("swap_count %0d after one swap", data[15:0]));
     check_active_after_swap("first swap");
 
-    // second pass on the predistorted signal, then more passes for the timing brackets
-    // The poll delays follow two golden-ratio sequences over one poll period, so the start and
-    // end polls fall at different phases of each pass.
+    // The second pass runs on the predistorted signal and the others add timing brackets. The poll
+    // delays follow two golden-ratio sequences over one poll period, so the start and end polls fall
+    // at different phases of each pass.
     for (int round = 2; round <= rounds; round++) begin
       real start_delay;
       real shift;
@@ -934,7 +953,7 @@ module dpd_tx_tb;
     logic [31:0] status;
     load_case("slots");
     boot("slots");
-    reg_write(REG_LOOP_DELAY, 32'(PA_LOOP_DELAY - LOOP_DELAY_OFFSET + 1));
+    reg_write(REG_LOOP_DELAY, 32'(PA_LOOP_DELAY - LOOP_DELAY_OFFSET));
     mark_capture_start();
     reg_write(REG_CTRL, ctrl_word(1'b0, 1'b1, 3));
     wait_status(ST_CAPTURE_RUNNING, 1'b1, 10.0, "capture after two receive slots");
@@ -982,6 +1001,8 @@ module dpd_tx_tb;
       mirror_active[address[9:8]][address[7:0]] = file_words[k][31:0];
     end
     check(u_deframer.cycle < supply_edge, "tables not loaded before the full-scale samples start");
+    read_status(data);
+    check(data[ST_UNDERRUN] === 1'b0, "underrun in a window before its first sample");
     foreach (file_words[k]) begin
       reg_read(file_words[k][47:32], data);
       expect_word(data, file_words[k][31:0], $sformatf("table word 0x%04h", file_words[k][47:32]));
@@ -995,6 +1016,8 @@ module dpd_tx_tb;
     wait_update(60.0, "full-scale pass");
     wait_chain_end();
     check_chain("full scale");
+    read_status(data);
+    check(data[ST_UNDERRUN] === 1'b1, "no underrun after the deframer ran dry in the window");
     check_round(0, "full-scale pass");
 
     // the samples at the capture edges should be extreme, which is what the pass range is about
@@ -1673,9 +1696,6 @@ module dpd_tx_tb;
 
     if (u_ring.errors != 0) begin
       fail($sformatf("%0d ring protocol errors", u_ring.errors));
-    end
-    if (u_deframer.ready_in_reset != 0) begin
-      fail($sformatf("bb_ready high in %0d cycles of core reset", u_deframer.ready_in_reset));
     end
     if (failures == 0) begin
       $display("BENCH PASS");

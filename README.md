@@ -1,0 +1,87 @@
+# dpd_tx
+
+dpd_tx is one predistorting bandpass sigma-delta transmit chain of a radio-over-fiber remote-head
+driver. It takes complex baseband from the fronthaul deframer, predistorts it with a three-tap LUT
+memory polynomial, interpolates it by 32 to 8.5 GS/s at fs/4 and sends a 1-bit stream of 8 bits per
+core cycle to the serializer. A capture of the observation link and an indirect-learning adaptation
+engine keep the gain tables current, and a register ring node gives access to registers, tables and
+captures. The block is flat, in ASAP7, at 1.0625 GHz, with 14 SRAM macros.
+
+![Placed layout](doc/layout_place.png)
+
+Placed layout (`make picture`): the six gain tables top left, the feedback and reference captures
+top right, the keep-out bottom right. Flops are coloured by unit: predistorter green, interpolator
+yellow, modulator cyan, capture magenta, adaptation red, controller dark green, ring node purple,
+ingress blue. Combinational cells are grey.
+
+**Status: not signed off.** The design is placed, not routed. The RTL is not frozen.
+
+## Targets and measured figures
+
+| item | target | measured | from | state |
+|---|---|---|---|---|
+| output throughput | 8 bits a cycle | 8.000 | bench `workload`, runs/2026-12-25-bench.rst | met |
+| adaptation pass, lanes times cycles | 6,500 or less | 6,322 (1 lane) | bench `workload`, runs/2026-12-25-bench.rst | met |
+| placed setup slack at SS (ideal clocks, 5% OCV, 28 ps uncertainty) | within about 5% of the period (-47 ps) | WNS 0.0 ps, TNS 0.0 ps | runs/2026-12-25-place-one-lane.rst | met at placement |
+| starting utilisation without the keep-out | 52% | 51.81% | runs/2026-12-25-place-one-lane.rst | met |
+| cells | about 48,000 planned, 96,000 ceiling | 76,761 after synthesis | runs/2026-12-25-first-synthesis.rst | over plan, under ceiling |
+| SLVT share | 35% or less | 7.6% of 76,372 placed cells | runs/2026-12-25-place-one-lane.rst | met at placement |
+| setup and hold in both modes after routing | 0 ps | not run | | open |
+| clk_core insertion delay | 350 ps or less | not run (no clock tree yet) | | open |
+| clk_core skew, gated and ungated | 80 ps or less | not run | | open |
+| regional gate output arrivals | within 25 ps | not run | | open |
+| clk_obs insertion and skew | 350 ps, 80 ps | not run | | open |
+| receive-slot standard-cell power | 15% of full load or less | not run | | open |
+| static IR drop | 3% per rail or less | not run | | open |
+| in-band SQNR of the modulator | no target | 19.3 dB block-parallel against 46.7 dB serial | `python3 model/sqnr.py` | finding S5 |
+
+Figures name the record under runs/ that made them. Each record names its commit.
+
+## What is closed and what is open
+
+Closed: every unit and macro is in at full size. The testbench passes its seven runs on the RTL
+under `signoff` (lock, design and bench), and its mutants pass (48 of 50 caught, two survivors listed
+in tb/pending). `ADAPT_LANES` is 1, set from the first per-unit count. The design is placed on the
+designed floorplan with the SS setup slack above, and `signoff run --early` passes on the placed
+database.
+
+Open: scan stitching, the clock trunk and trees, routing, GDS, the whole sign-off run in both modes,
+the hand-off views, coverage and the project's own clock, power and reset scripts. The
+block-parallel modulator's SQNR (S5) and the cell count (S6) are open findings in the design review
+table.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| rtl/ | SystemVerilog, one module per file; rtl/sim/ holds the SRAM simulation models |
+| tb/ | the top-level testbench |
+| model/ | the bit-exact Python reference model |
+| tests/ | unit tests (tests/units/), testbench vectors (tests/cases/) |
+| constraints/ | SDC for the functional and scan-shift modes |
+| flow/ | the Tcl flow, one script a stage |
+| scripts/ | CI, the floorplan check and the layout picture |
+| signoff/ | the sign-off configuration, the specification's locked limits and the pending list |
+| doc/ | the specification (plan.rst), interface, design review and integration notes |
+| runs/ | the table of runs and a record of each run that decided something |
+
+## Tools
+
+The project needs the `signoff` command (1.6 or later), which is the project's sign-off, with
+OpenROAD, Yosys (with read_slang), Verilator 5, Icarus Verilog, Python 3 with NumPy, and the ASAP7
+platform of OpenROAD-flow-scripts in `$FLOW_HOME` (default /opt/orfs/flow).
+
+## Commands
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: what CI runs (about 45 minutes) |
+| `make synth`, `make floorplan`, `make place` | the flow to placement, into build/dpd_tx/ |
+| `make check` | the floorplan check on the placed database |
+| `make picture` | the layout picture |
+| `signoff run signoff/dpd_tx.toml --only lock,design,bench` | the testbench under sign-off |
+| `tests/units/NAME/run.sh` | one unit test |
+| `python3 model/gen_vectors.py` | regenerates the testbench vectors in tests/cases/ |
+
+build/ may be a link to a folder outside the checkout; every stage rebuilds when the content of its
+inputs changes.
