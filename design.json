@@ -65,7 +65,8 @@
       "+test=resets",
       "+test=resetsweep",
       "+test=ring",
-      "+test=fullscale"
+      "+test=fullscale",
+      "+test=lagsearch"
     ]
   },
   "spec": "doc/plan.rst",

@@ -164,6 +164,13 @@ Findings from the first implementation
        complex multiplier and a dedicated squarer in the energy unit would save cells without a change of
        function.
      - Synthesis report; open.
+   * - S7
+     - Clearing ``adapt_enable`` after a capture has completed leaves it waiting for its pass. Setting the bit
+       again runs the pass on that capture, which may have been taken with other tables or in bypass.
+     - low
+     - None yet. Integration notes tell the user to reset the core or let a full cycle run. Discarding a
+       waiting capture when the bit is cleared would close it.
+     - Open; no test yet.
 
 Smaller points
 --------------

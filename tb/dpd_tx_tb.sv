@@ -1036,6 +1036,70 @@ module dpd_tx_tb;
     check(extreme >= 4, "the captures have too few full-scale edge samples");
   endtask
 
+  // LAG SEARCH
+  // The PA answers these eight samples with one search magnitude (80) while their own magnitudes
+  // are 92 to 94, so every lag gives the same C and E and the choice rests on exact ties. Four of
+  // the answers lie within 8 of the next magnitude step with bit 4 of |Q| clear.
+  localparam logic [31:0] TIE_PATTERN [8] = '{32'h5397_119E, 32'hB02F_E643, 32'h4FD1_19BD, 32'hB02F_E643,
+                                              32'hA81E_F4F5, 32'h5D76_021B, 32'hA28A_FDE5, 32'h5AE4_0533};
+  localparam int TIE_SAMPLES = 4096;
+
+  task automatic test_lagsearch();
+    logic [31:0] words [$];
+    logic [31:0] data;
+    int near_step;
+    bit tie;
+    boot();
+    u_observer.compression = 5000;
+    u_observer.phase_slope = 1600;
+    for (int k = 0; k < TIE_SAMPLES; k++) begin
+      words.push_back(TIE_PATTERN[k % 8]);
+    end
+    u_deframer.load(words);
+    u_deframer.supply = 1'b1;
+    u_deframer.strobe(1'b1);
+    wait_status(ST_GATES_OPEN, 1'b1, 10.0, "gates open for the tie pattern");
+    core_cycles(400);
+
+    // capture and pass
+    reg_write(REG_LOOP_DELAY, 32'(PA_LOOP_DELAY - LOOP_DELAY_OFFSET));
+    mark_capture_start();
+    reg_write(REG_CTRL, ctrl_word(1'b0, 1'b1, 3));
+    wait_update(60.0, "tie pass");
+    reg_write(REG_CTRL, ctrl_word(1'b0, 1'b0, 3));
+
+    // pass against the reference
+    read_captures(1024);
+    read_active_for_pass();
+    check_pass(3, "tie pass");
+
+    // the captures must tie the lags and hold answers near a step
+    tie = 1'b1;
+    for (int l = 0; l < 3; l++) begin
+      tie &= u_reference.correlation[l] == u_reference.correlation[1] && u_reference.energy[l] == u_reference.energy[1];
+    end
+    $display("NOTE tie pass: C %0d %0d %0d, E %0d %0d %0d", u_reference.correlation[0], u_reference.correlation[1],
+             u_reference.correlation[2], u_reference.energy[0], u_reference.energy[1], u_reference.energy[2]);
+    check(tie, "tie pass: the captures do not give every lag the same C and E");
+    near_step = 0;
+    for (int k = 3; k <= 67; k += 2) begin
+      sample_t y;
+      int unsigned larger;
+      int unsigned smaller;
+      y = u_reference.feedback[k];
+      larger = (y.i < 0) ? int'(-longint'(y.i)) : int'(y.i);
+      smaller = (y.q < 0) ? int'(-longint'(y.q)) : int'(y.q);
+      if (larger >= smaller && smaller[4] == 1'b0 && ((larger + (smaller >> 1)) & 255) >= 248) begin
+        near_step++;
+      end
+    end
+    $display("NOTE tie pass: %0d odd feedback samples of the search within 8 of a step with bit 4 of |Q| clear",
+             near_step);
+    check(near_step >= 8, "tie pass: too few feedback samples near a magnitude step");
+    reg_read(REG_STATUS, data);
+    check(data[31:16] == 16'd1, $sformatf("pass_count %0d after the tie pass", data[31:16]));
+  endtask
+
   // RING
   localparam logic [15:0] ERROR_ADDRESSES [13] = '{16'h0006, 16'h000F, 16'h0100, 16'h0FFF, 16'h1300, 16'h13FF,
                                                   16'h1700, 16'h1800, 16'h1FFF, 16'h2800, 16'h3000, 16'h8000,
@@ -1691,6 +1755,7 @@ module dpd_tx_tb;
       "resetsweep": test_reset_sweep();
       "ring":       test_ring();
       "fullscale":  test_fullscale();
+      "lagsearch":  test_lagsearch();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
 
