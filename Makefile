@@ -13,7 +13,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 SDC := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
 SETUP := flow/setup.tcl
 
-.PHONY: all synth floorplan place cts route finish check test-floorplan clean FORCE
+.PHONY: all synth floorplan place cts route finish check check-fails picture ci clean FORCE
 all: place
 
 # INPUT STAMPS
@@ -80,8 +80,18 @@ cts route finish:
 check: $(BUILD)/3_place.odb
 	openroad -python -exit scripts/check_floorplan.py $(BUILD)/3_place.odb
 
-test-floorplan: $(BUILD)/3_place.odb
+check-fails: $(BUILD)/3_place.odb
 	tests/cases/floorplan_rotated_macro/run.sh $(BUILD)/3_place.odb
+
+# PICTURE
+picture: $(BUILD)/3_place.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(BUILD)/3_place.odb PICTURE_PNG=doc/layout_place.png \
+	  openroad -no_init -exit scripts/layout_picture.tcl > $(LOGS)/picture.log 2>&1
+
+# CI
+# The test command: the function checks under signoff, the unit tests and the flow to placement.
+ci:
+	bash scripts/ci.sh
 
 clean:
 	rm -rf $(BUILD)

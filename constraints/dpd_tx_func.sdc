@@ -16,8 +16,9 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_256x32 */fa
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_256x32 */fakeram7_128x64 */fakeregfile_128x64}]
 
 # MODE
-# Functional mode holds the scan enable and the test mode off.
+# The scan flops take D.
 set_case_analysis 0 [get_ports scan_en]
+# Clock gates follow their enables and resets come through the synchronisers.
 set_case_analysis 0 [get_ports test_mode]
 
 # PORT DRIVERS AND LOADS

@@ -17,8 +17,9 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_256x32 */fa
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_256x32 */fakeram7_128x64 */fakeregfile_128x64}]
 
 # MODE
-# Shift mode holds the scan enable and the test mode on.
+# The scan flops take SI.
 set_case_analysis 1 [get_ports scan_en]
+# Clock gates are held open and resets come straight from the pins.
 set_case_analysis 1 [get_ports test_mode]
 
 # PORT DRIVERS AND LOADS

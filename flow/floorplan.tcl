@@ -26,6 +26,7 @@ set keepout_height_share 0.30
 set margin 2.16
 set grid_x 0.054
 set grid_y 0.27
+set rail_width 0.018
 
 set cell_area 0.0
 set macro_area 0.0
@@ -50,7 +51,7 @@ set height [expr {2 * $margin + $grid_y}]
 while 1 {
   set width [expr {round($aspect * $height / $grid_x) * $grid_x}]
   set keepout_left [snap_down [expr {(1 - $keepout_width_share) * $width}] $grid_x]
-  set keepout_top [snap_up [expr {$keepout_height_share * $height}] $grid_y]
+  set keepout_top [snap_up [expr {$keepout_height_share * $height + $rail_width / 2}] $grid_y]
   set core_area [expr {($width - 2 * $margin) * ($height - 2 * $margin)}]
   set keepout_area [expr {($width - $margin - $keepout_left) * ($keepout_top - $margin)}]
   set fill [expr {($cell_area + $macro_area) / ($core_area - $keepout_area)}]
@@ -70,7 +71,9 @@ set_wire_parasitics
 
 # KEEP-OUT
 # The rows are cut back to its edge and it is a hard placement blockage. M1 to M7 are obstructed for
-# routing, and M8 and M9 too, so that the supply mesh stays out.
+# routing, and M8 and M9 too, so that the supply mesh stays out. The rail on the top edge feeds the row
+# above, so the M1 and M2 obstructions end half a rail lower, and the top edge lies at least half a rail
+# above 30% of the height.
 set units [$block getDbUnitsPerMicron]
 set keepout [list [expr {round($keepout_left * $units)}] 0 [expr {round($width * $units)}] [expr {round($keepout_top * $units)}]]
 lassign $keepout keepout_x1 keepout_y1 keepout_x2 keepout_y2
@@ -92,8 +95,10 @@ foreach row [$block getRows] {
 
 odb::dbBlockage_create $block {*}$keepout
 set tech [ord::get_db_tech]
+set rail_margin [expr {round($rail_width / 2 * $units)}]
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
-  odb::dbObstruction_create $block [$tech findLayer $layer] {*}$keepout
+  set top [expr {$layer in {M1 M2} ? $keepout_y2 - $rail_margin : $keepout_y2}]
+  odb::dbObstruction_create $block [$tech findLayer $layer] $keepout_x1 $keepout_y1 $keepout_x2 $top
 }
 
 save_stage 2_1_outline

@@ -39,5 +39,33 @@ add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
 
+# RAILS ALONG THE KEEP-OUT
+# The row above the keep-out shares its lower rail with the rows cut back below it, and pdngen draws a
+# shared rail only as far as the shorter row goes. That rail is drawn on to the core edge on M1 and M2,
+# where it joins the rail on its left.
+set core_right [[$block getCoreArea] xMax]
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box xMax] < [[$block getDieArea] xMax] || [$box yMin] > 0} continue
+  set keepout_left [$box xMin]
+  set keepout_top [$box yMax]
+}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [[$sbox getTechLayer] getName] ni {M1 M2}} continue
+      if {[$sbox yMin] < $keepout_top && [$sbox yMax] > $keepout_top
+          && [$sbox xMax] <= $keepout_left && [$sbox xMax] > $keepout_left - 100} {
+        odb::dbSBox_create $swire [$sbox getTechLayer] [$sbox xMax] [$sbox yMin] $core_right [$sbox yMax] FOLLOWPIN
+        puts "power: $net rail on [[$sbox getTechLayer] getName] drawn on to the core edge"
+      }
+    }
+  }
+}
+
+# SUPPLY CHECKS
 check_supplies
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 save_stage 2_floorplan

@@ -12,7 +12,7 @@ captures. The block is flat, in ASAP7, at 1.0625 GHz, with 14 SRAM macros.
 Placed layout (`make picture`): the six gain tables top left, the feedback and reference captures
 top right, the keep-out bottom right. Flops are coloured by unit: predistorter green, interpolator
 yellow, modulator cyan, capture magenta, adaptation red, controller dark green, ring node purple,
-ingress blue. Combinational cells are grey.
+ingress blue.
 
 **Status: not signed off.** The design is placed, not routed. The RTL is not frozen.
 
