@@ -227,8 +227,14 @@ The die is a rectangle of width 1.6 times its height. The keep-out takes the bot
 25% of the width by 30% of the height, with no cells, no M1 to M7 routing and no straps. The
 outline is set by 52% starting utilisation, counted as the cell area of the scan-inserted netlist
 plus 4,675 um² of macros, over the core area less the keep-out. The flow computes the outline
-from the synthesised netlist (``flow/floorplan.tcl``), and the figures of the current outline
-are in runs/.
+from the synthesised netlist (``flow/floorplan.tcl``), taking the smallest whole number of rows
+whose outline stays at or below 52%, with the core inset by 2.16 um on every side.
+
+For the one-lane netlist (runs/2026-12-25-place-one-lane.rst) the scan-inserted cells take
+10,663 um². The die is 231.552 x 144.720 um (33,510 um²), the core 227.232 x 140.400 um, and the
+keep-out spans x from 173.664 um to the die edge and y from 0 to 43.470 um, which leaves 29,601 um²
+of core outside it. That gives 51.81% starting utilisation. The outline is fixed at RTL freeze,
+which has not been declared yet.
 
 The regions follow the data flow. The gain tables sit in the top-left between the predistorter
 and the adaptation, in facing pairs across channels that hold the table-port logic. The capture
@@ -240,6 +246,17 @@ pins. The ring node sits at the right edge above the keep-out. The macros are pl
 never rotated, since all their pins lie on one long edge.
 
 The pin orders facing the serializer and the deframer are written in Integration.
+
+Scan
+====
+
+The flow swaps every flop but the synchronisers, the reset synchronisers and the controller leg's
+enable for a scan flop (``SDFH``, which has only an inverted output, so every link inverts) and
+stitches 16 chains by location after global placement. Chains 0 to 13 take the ``clk_core`` flops,
+chain 14 the ``clk_obs`` flops and chain 15 the ``clk_ring`` flops, so no chain crosses a clock
+domain. In the shift mode every clock runs at 10 ns, ``scan_en`` and ``test_mode`` are held high,
+the clock gates are open and the resets come straight from their pins. The tester's budget on
+``scan_in`` and ``scan_out`` is 2 ns in and out against the chain's own clock.
 
 Timing budget
 =============

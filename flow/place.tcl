@@ -12,10 +12,14 @@ source flow/scan_stitch.tcl
 check_constraints
 
 # DESIGN REPAIR
+# Repair skips nets held by case analysis, which would leave scan_en driving every scan flop unbuffered,
+# so scan_en and test_mode are released for it and held again for timing.
 repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
+unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # TIMING REPAIR
 # Setup only, with 10 ps kept for legalisation. Hold waits for the clock tree.

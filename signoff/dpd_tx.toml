@@ -16,6 +16,14 @@ sdc = ["constraints/dpd_tx_func.sdc"]
 name = "shift"
 sdc = ["constraints/dpd_tx_shift.sdc"]
 
+# SCAN PORTS
+# The tester's budget in shift mode, against each chain's own clock.
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
 # MACROS
 [[macro]]
 name = "fakeram7_256x32"
