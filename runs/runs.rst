@@ -18,7 +18,7 @@ area reported by the placer. A dash means that the stage was not reached.
      - DRC
      - area (um²)
    * - first-synthesis
-     - baffc3c
+     - after baffc3c
      - synthesis, per unit and flat at two lanes
      - -
      - -
@@ -27,7 +27,7 @@ area reported by the placer. A dash means that the stage was not reached.
      - -
      - 11,307 (cells, flat)
    * - place-two-lanes
-     - baffc3c
+     - after baffc3c
      - placement
      - -17.7
      - -63.0
@@ -36,16 +36,16 @@ area reported by the placer. A dash means that the stage was not reached.
      - -
      - 17,010
    * - place-one-lane
-     - e6ad7fb
+     - 52c4822
      - placement
      - 0.0
      - 0.0
-     - 23.0
+     - 23.1
      - 0.10 (placer)
      - -
-     - 15,956
+     - 16,391
    * - bench
-     - e6ad7fb
+     - 5604468
      - RTL testbench and mutants under signoff
      - -
      - -

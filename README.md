@@ -25,7 +25,7 @@ ingress blue.
 | placed setup slack at SS (ideal clocks, 5% OCV, 28 ps uncertainty) | within about 5% of the period (-47 ps) | WNS 0.0 ps, TNS 0.0 ps | runs/2026-12-25-place-one-lane.rst | met at placement |
 | starting utilisation without the keep-out | 52% | 51.81% | runs/2026-12-25-place-one-lane.rst | met |
 | cells | about 48,000 planned, 96,000 ceiling | 76,761 after synthesis | runs/2026-12-25-first-synthesis.rst | over plan, under ceiling |
-| SLVT share | 35% or less | 7.6% of 76,372 placed cells | runs/2026-12-25-place-one-lane.rst | met at placement |
+| SLVT share | 35% or less | 7.2% of 80,200 placed cells | runs/2026-12-25-place-one-lane.rst | met at placement |
 | setup and hold in both modes after routing | 0 ps | not run | | open |
 | clk_core insertion delay | 350 ps or less | not run (no clock tree yet) | | open |
 | clk_core skew, gated and ungated | 80 ps or less | not run | | open |
@@ -39,9 +39,8 @@ Figures name the record under runs/ that made them. Each record names its commit
 
 ## What is closed and what is open
 
-Closed: every unit and macro is in at full size. The testbench passes its seven runs on the RTL
-under `signoff` (lock, design and bench), and its mutants pass (48 of 50 caught, two survivors listed
-in tb/pending). `ADAPT_LANES` is 1, set from the first per-unit count. The design is placed on the
+Closed: every unit and macro is in at full size. The testbench passes its eight runs on the RTL
+under `signoff` (lock, design and bench), and all 50 mutants of the draw are caught. `ADAPT_LANES` is 1, set from the first per-unit count. The design is placed on the
 designed floorplan with the SS setup slack above, and `signoff run --early` passes on the placed
 database.
 
@@ -75,7 +74,7 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME` (default /opt/orfs/flow).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: what CI runs (about 45 minutes) |
+| `make ci` | the test command: what CI runs (about 30 minutes) |
 | `make synth`, `make floorplan`, `make place` | the flow to placement, into build/dpd_tx/ |
 | `make check` | the floorplan check on the placed database |
 | `make picture` | the layout picture |
