@@ -13,7 +13,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 SDC := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
 SETUP := flow/setup.tcl
 
-.PHONY: all synth floorplan place cts route finish check check-fails picture ci clean FORCE
+.PHONY: all synth floorplan place cts route finish clock-report test-clock check check-fails picture ci clean FORCE
 all: place
 
 # INPUT STAMPS
@@ -71,10 +71,48 @@ place: $(BUILD)/3_place.odb
 $(BUILD)/3_place.odb: $(BUILD)/2_floorplan.odb $(STAMPS)/place.md5
 	$(call openroad_stage,place,3_place)
 
-# LATER STAGES
-cts route finish:
-	@echo "$@: not written yet"
-	@exit 1
+$(STAMPS)/cts.md5: $(SETUP) flow/corners.tcl flow/cts.tcl $(SDC) FORCE
+	$(stamp)
+$(STAMPS)/route.md5: $(SETUP) flow/corners.tcl flow/route.tcl FORCE
+	$(stamp)
+$(STAMPS)/finish.md5: $(SETUP) flow/corners.tcl flow/finish.tcl FORCE
+	$(stamp)
+
+# CLOCK TREE
+cts: $(BUILD)/4_cts.odb
+
+$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb $(STAMPS)/cts.md5
+	$(call openroad_stage,cts,4_cts)
+
+# ROUTING
+# Routing and finishing take eight threads.
+route: $(BUILD)/5_route.odb
+
+$(BUILD)/5_route.odb: $(BUILD)/4_cts.odb $(STAMPS)/route.md5
+	@mkdir -p $(LOGS)
+	openroad -no_init -exit -threads 8 flow/route.tcl > $(LOGS)/5_route.log 2>&1 || (tail -20 $(LOGS)/5_route.log; exit 1)
+
+# FINISH
+finish: $(BUILD)/6_final.gds
+
+$(BUILD)/6_final.odb $(BUILD)/6_final.gds: $(BUILD)/5_route.odb $(STAMPS)/finish.md5
+	@mkdir -p $(LOGS)
+	openroad -no_init -exit -threads 8 flow/finish.tcl > $(LOGS)/6_finish.log 2>&1 || (tail -20 $(LOGS)/6_finish.log; exit 1)
+
+# CLOCK REPORT
+# One session for each corner and mode.
+CLOCK_DATABASE ?= $(BUILD)/6_final.odb
+
+clock-report: $(CLOCK_DATABASE)
+	@mkdir -p $(LOGS)
+	@status=0; for corner in SS FF; do for mode in func shift; do \
+	  DATABASE=$(CLOCK_DATABASE) CORNER=$$corner MODE=$$mode openroad -no_init -exit scripts/clock_report.tcl \
+	    > $(LOGS)/clock_$${mode}_$${corner}.log 2>&1 || status=1; \
+	  sed -n '/^figure/,$$p' $(LOGS)/clock_$${mode}_$${corner}.log; \
+	done; done; exit $$status
+
+test-clock: $(BUILD)/4_cts.odb
+	tests/cases/clock_moved_tap/run.sh $(BUILD)/4_cts.odb
 
 # CHECKS
 check: $(BUILD)/3_place.odb

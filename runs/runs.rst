@@ -53,3 +53,21 @@ area reported by the placer. A dash means that the stage was not reached.
      - -
      - -
      - -
+   * - clock-trunk, cts
+     - c9c6da3 and the stage scripts
+     - clock tree, repaired at SS and FF
+     - 1.0
+     - 0.0
+     - 8.8 (FF)
+     - -
+     - -
+     - 16,450
+   * - route
+     - c9c6da3 and the stage scripts
+     - global route (repair after it not finished)
+     - -34.0
+     - -3,020
+     - 6.8
+     - 0
+     - -
+     - -

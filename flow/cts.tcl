@@ -1,0 +1,503 @@
+source flow/setup.tcl
+source flow/corners.tcl
+set reports $build/reports
+file mkdir $reports
+
+# LIBRARIES AT BOTH CORNERS
+# Tree, repair and hold see the slow and the fast corner in one session.
+read_db $build/3_place.odb
+read_corner_libraries {slow SS fast FF}
+set_dont_use $dont_use
+set_wire_parasitics
+read_constraints constraints/${design}_func.sdc
+
+# Clock wires are estimated on M5, where the trunk and the upper tree levels run, in place of the
+# platform's 51 ohm/um for every clock wire.
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set_propagated_clock [all_clocks]
+
+# HELPERS
+proc microns {value} {
+  expr {round($value * $::units)}
+}
+
+proc master {name} {
+  set found [[ord::get_db] findMaster $name]
+  if {$found eq "NULL"} {
+    error "no cell $name"
+  }
+  return $found
+}
+
+proc place_at {inst x y} {
+  set master [$inst getMaster]
+  $inst setLocation [expr {[microns $x] - [$master getWidth] / 2}] [expr {[microns $y] - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+# Centre of the flops on a net, in um. Macro pins are left out.
+proc flop_centroid {net} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [[$iterm getInst] isBlock]} continue
+    lassign [$iterm getAvgXY] valid x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+  }
+  if {!$count} {
+    error "no flops on [$net getName]"
+  }
+  list [expr {$sum_x / $count / $::units}] [expr {$sum_y / $count / $::units}]
+}
+
+proc add_buffer {name cell input_net x y} {
+  set inst [odb::dbInst_create $::block [master $cell] $name]
+  set output_net [odb::dbNet_create $::block $name]
+  $output_net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $output_net
+  place_at $inst $x $y
+  return $inst
+}
+
+proc is_buffer {cell} {
+  regexp {^(BUF|INV|HB)} [get_property $cell ref_name]
+}
+
+# Late rising arrival at a pin, in ps. Both corners are loaded, so this is the slow one.
+proc arrival {pin} {
+  set time [get_property $pin arrival_max_rise]
+  if {$time eq "" || $time > 1e6} {
+    error "no clock arrival at [get_full_name $pin]"
+  }
+  return $time
+}
+
+proc slew {pin} {
+  get_property $pin slew_max
+}
+
+# Sinks below a clock net: every input that is not a buffer or a clock gate, through buffers.
+proc tree_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach pin [get_pins -quiet -of_objects $current -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      if {[is_buffer $cell]} {
+        lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      } elseif {![string match ICG* [get_property $cell ref_name]]} {
+        lappend sinks $pin
+      }
+    }
+  }
+  return $sinks
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [arrival $pin]}]
+  }
+  expr {$sum / [llength $pins]}
+}
+
+proc spread {pins} {
+  set times [lmap pin $pins {arrival $pin}]
+  list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]
+}
+
+# CLOCK GATES
+# Each region's gate is found on the clk_core net and placed at the centre of the flops that it clocks.
+# Gates and every clock buffer take the SLVT flavour, which keeps the trunk and the trees within the
+# insertion target at the slow corner.
+set core_net [[$block findBTerm clk_core] getNet]
+set regions {}
+set leg_flops {}
+foreach iterm [$core_net getITerms] {
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]] && [regexp {^u_gate_([a-z]+)\.} [$inst getName] -> region]} {
+    dict set regions $region $inst
+  } else {
+    lappend leg_flops $iterm
+  }
+}
+if {[lsort [dict keys $regions]] ne {adp cap ctl mod tbl}} {
+  error "clock gates found for [dict keys $regions], five expected"
+}
+
+foreach region [dict keys $regions] {
+  set gate [dict get $regions $region]
+  set gated_net [[$gate findITerm GCLK] getNet]
+  dict set gated_nets $region [$gated_net getName]
+  $gate swapMaster [master ICGx2_ASAP7_75t_SL]
+  lassign [flop_centroid $gated_net] x y
+  dict set taps $region [list $x $y]
+  place_at $gate $x $y
+  puts [format "tap %s: %s at (%.1f, %.1f), %d pins" $region [$gated_net getName] $x $y [$gated_net getITermCount]]
+}
+
+
+# TRUNK
+# The port sits on the bottom edge left of the keep-out. The entry buffer drives the trunk to the die
+# centre, and the centre buffer drives one leg buffer for each gate. The leg buffers stand a few
+# microns from the centre towards their gates, so that each leg's long wire has its own driver, whose
+# size sets the leg's delay.
+set entry_box [lindex [[lindex [[$block findBTerm clk_core] getBPins] 0] getBoxes] 0]
+set entry_x [expr {([$entry_box xMin] + [$entry_box xMax]) / 2.0 / $units}]
+set core [$block getCoreArea]
+set entry_y [expr {[$core yMin] / double($units) + 1.0}]
+set die [$block getDieArea]
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $units}]
+set centre_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $units}]
+
+set entry [add_buffer clk_core_entry BUFx16f_ASAP7_75t_SL $core_net $entry_x $entry_y]
+set centre [add_buffer clk_core_centre BUFx16f_ASAP7_75t_SL [[$entry findITerm Y] getNet] $centre_x $centre_y]
+set centre_net [[$centre findITerm Y] getNet]
+$core_net setSigType CLOCK
+[[$entry findITerm Y] getNet] setSigType CLOCK
+
+set leg_offset 4.0
+foreach region [dict keys $regions] {
+  lassign [dict get $taps $region] tap_x tap_y
+  set length [expr {hypot($tap_x - $centre_x, $tap_y - $centre_y)}]
+  set x [expr {$centre_x + $leg_offset * ($tap_x - $centre_x) / $length}]
+  set y [expr {$centre_y + $leg_offset * ($tap_y - $centre_y) / $length}]
+  set leg [add_buffer clk_core_leg_$region BUFx12f_ASAP7_75t_SL $centre_net $x $y]
+  set gate_clock [[dict get $regions $region] findITerm CLK]
+  $gate_clock disconnect
+  $gate_clock connect [[$leg findITerm Y] getNet]
+  dict set legs $region $leg
+}
+
+# The controller leg's enable flop is clocked from the trunk. It moves to the centre, onto the centre
+# net, and gets a delay chain after the tree so that its arrival joins the others.
+foreach iterm $leg_flops {
+  $iterm disconnect
+  $iterm connect $centre_net
+  place_at [$iterm getInst] $centre_x [expr {$centre_y + 3.0}]
+}
+
+# OBSERVATION CLOCK ENTRY
+# clk_obs splits at its entry buffer into the ungated branch (reset and enable synchronisers) and the
+# obs gate, which goes to the centre of the flops that it clocks.
+set obs_net [[$block findBTerm clk_obs] getNet]
+set obs_box [lindex [[lindex [[$block findBTerm clk_obs] getBPins] 0] getBoxes] 0]
+set obs_x [expr {([$obs_box xMin] + [$obs_box xMax]) / 2.0 / $units}]
+set obs_y [expr {[$core yMax] / double($units) - 1.0}]
+set obs_loads [$obs_net getITerms]
+set obs_entry [add_buffer clk_obs_entry BUFx12f_ASAP7_75t_SL $obs_net $obs_x $obs_y]
+set obs_branch [[$obs_entry findITerm Y] getNet]
+set obs_ungated {}
+foreach iterm $obs_loads {
+  $iterm disconnect
+  $iterm connect $obs_branch
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set obs_gate $inst
+  } else {
+    lappend obs_ungated "[$inst getName]/[[$iterm getMTerm] getName]"
+  }
+}
+set obs_gated_net [[$obs_gate findITerm GCLK] getNet]
+$obs_gate swapMaster [master ICGx2_ASAP7_75t_SL]
+lassign [flop_centroid $obs_gated_net] x y
+place_at $obs_gate $x $y
+$obs_net setSigType CLOCK
+
+detailed_placement
+estimate_parasitics -placement
+
+# LEG BALANCE
+# The longest regional leg with a BUFx12f sets the target. The other regional leg buffers are sized
+# to meet it. The controller's gate keeps a BUFx12f and moves along the line from the centre through
+# its flops' centre until its leg meets the target, halving the distance each step.
+set leg_sizes {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
+  BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set leg_slew_limit 60.0
+
+proc gate_pin {region side} {
+  get_pins [[dict get $::regions $region] getName]/[expr {$side eq "input" ? "CLK" : "GCLK"}]
+}
+
+# Sizes each leg buffer in turn to the arrival closest to the target at the gate pin of the given side.
+proc size_legs {regions_to_size side target} {
+  global legs leg_sizes leg_slew_limit
+  foreach region $regions_to_size {
+    set leg [dict get $legs $region]
+    set pin [gate_pin $region $side]
+    set best [[$leg getMaster] getName]
+    set best_error [expr {abs([arrival $pin] - $target)}]
+    foreach size $leg_sizes {
+      $leg swapMaster [master $size]
+      set error [expr {abs([arrival $pin] - $target)}]
+      if {$error < $best_error && [slew [gate_pin $region input]] <= $leg_slew_limit} {
+        set best $size
+        set best_error $error
+      }
+    }
+    $leg swapMaster [master $best]
+    puts [format "leg %s: %s, %.1f ps against %.1f" $region $best [arrival $pin] $target]
+  }
+}
+
+set target 0.0
+foreach region {tbl mod cap adp} {
+  set target [expr {max($target, [arrival [gate_pin $region input]])}]
+}
+
+set ctl_gate [dict get $regions ctl]
+lassign [dict get $taps ctl] ctl_x ctl_y
+set ctl_length [expr {abs($ctl_x - $centre_x) + abs($ctl_y - $centre_y)}]
+set low 0.0
+set high [expr {2.0 * $ctl_length}]
+for {set step 0} {$step < 7} {incr step} {
+  set share [expr {($low + $high) / 2.0 / $ctl_length}]
+  place_at $ctl_gate [expr {$centre_x + $share * ($ctl_x - $centre_x)}] [expr {$centre_y + $share * ($ctl_y - $centre_y)}]
+  estimate_parasitics -placement
+  if {[arrival [gate_pin ctl input]] > $target} {
+    set high [expr {($low + $high) / 2.0}]
+  } else {
+    set low [expr {($low + $high) / 2.0}]
+  }
+}
+puts [format "leg ctl: gate at %.0f%% of the way to its flops" [expr {100 * $share}]]
+detailed_placement
+estimate_parasitics -placement
+size_legs {tbl mod cap adp} input $target
+estimate_parasitics -placement
+foreach region [dict keys $regions] {
+  puts [format "leg %s: gate input %.1f ps, slew %.1f ps" $region [arrival [gate_pin $region input]] [slew [gate_pin $region input]]]
+}
+
+# SRAM CLOCK PINS OFF
+# The tree builder would put the macros on a tree of their own about 150 ps early, so their clock pins
+# leave the gated nets now and join their region's register tree after it is built.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {![$inst isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "POWER" || [$net getSigType] eq "GROUND"} continue
+    set name [$net getName]
+    if {$name in [dict values $gated_nets] || $net eq $obs_gated_net} {
+      lappend sram_pins [list $iterm $name]
+      $iterm disconnect
+    }
+  }
+}
+puts "sram clock pins taken off: [llength $sram_pins]"
+
+# CLOCK TREES
+# Only the gated nets and clk_ring get trees, so the trunk above the gates stays as placed.
+set tree_nets [concat [dict values $gated_nets] [list [$obs_gated_net getName] clk_ring]]
+clock_tree_synthesis -clk_nets $tree_nets \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+  -root_buf BUFx12f_ASAP7_75t_SL \
+  -sink_clustering_enable \
+  -sink_clustering_size 30 \
+  -sink_clustering_max_diameter 80 \
+  -distance_between_buffers 60 \
+  -dont_use_dummy_load \
+  -apply_ndr none
+set_propagated_clock [all_clocks]
+detailed_placement
+estimate_parasitics -placement
+
+# SRAMS JOIN THEIR TREES
+# Each clock pin gets a buffer of its own beside the leaf buffer nearest to it, fed from the same
+# branch, so the macro sees the leaf level's delay without loading a leaf.
+proc leaf_buffers {net} {
+  set leaves {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    set leaf 0
+    foreach pin [get_pins -quiet -of_objects $current -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      if {[is_buffer $cell]} {
+        lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      } else {
+        set leaf 1
+      }
+    }
+    if {$leaf} {
+      set driver [get_pins -of_objects $current -filter "direction == output"]
+      if {[llength $driver]} {
+        lappend leaves [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      }
+    }
+  }
+  return $leaves
+}
+
+set sram_count 0
+foreach item $sram_pins {
+  lassign $item iterm name
+  lassign [$iterm getAvgXY] valid pin_x pin_y
+  set nearest ""
+  set best 1e12
+  foreach leaf [leaf_buffers [get_nets $name]] {
+    lassign [[$leaf findITerm Y] getAvgXY] valid x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $leaf
+    }
+  }
+  if {$nearest eq ""} {
+    error "no leaf buffer below $name"
+  }
+  set parent [[$nearest findITerm A] getNet]
+  set inst [$iterm getInst]
+  set buffer [add_buffer clk_sram_[incr sram_count] [[$nearest getMaster] getName] $parent \
+    [expr {$pin_x / double($units) - 2.0}] [expr {$pin_y / double($units)}]]
+  $iterm connect [[$buffer findITerm Y] getNet]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# TREE BALANCE
+# Every tree below a gate is first padded at its root so that its mean arrival meets the slowest
+# tree's. Leaf buffers whose sinks still arrive early are then padded one by one. Padding never
+# lifts a sink past the latest arrival of the domain.
+proc pad {loads cell count} {
+  set iterms [lmap pin $loads {sta::sta_to_db_pin $pin}]
+  for {set i 0} {$i < $count} {incr i} {
+    set net [[lindex $iterms 0] getNet]
+    lassign [[lindex $iterms 0] getAvgXY] valid x y
+    set buffer [add_buffer clk_pad_[incr ::pad_count] $cell $net [expr {$x / double($::units)}] [expr {$y / double($::units)}]]
+    set output [[$buffer findITerm Y] getNet]
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    set iterms [list [$buffer findITerm A]]
+  }
+}
+
+set pad_cell BUFx2_ASAP7_75t_SL
+set pad_count 0
+set skew_goal 60.0
+set tree_sinks {}
+foreach region [dict keys $regions] {
+  dict set tree_sinks $region [tree_sinks [get_nets [dict get $gated_nets $region]]]
+}
+set means {}
+dict for {region pins} $tree_sinks {
+  dict set means $region [mean_arrival $pins]
+}
+set target [tcl::mathfunc::max {*}[dict values $means]]
+
+# Padding goes in one buffer at a time in front of the given loads, while the sinks' mean is more
+# than half a step below the target and the latest sink stays within the limit.
+proc pad_up {loads sinks target limit} {
+  set step 10.0
+  set count 0
+  set mean [mean_arrival $sinks]
+  while {$target - $mean >= $step / 2 && [lindex [spread $sinks] 1] + $step <= $limit && $count < 20} {
+    pad $loads $::pad_cell 1
+    set driver [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"]
+    set loads [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+    set padded_mean [mean_arrival $sinks]
+    set step [expr {$padded_mean - $mean}]
+    set mean $padded_mean
+    incr count
+    if {$step <= 0} break
+  }
+  return $count
+}
+
+# Every tree below a gate is padded at its root towards the slowest tree's mean.
+dict for {region mean} $means {
+  set root_loads [get_pins -of_objects [get_nets [dict get $gated_nets $region]] -filter "direction == input"]
+  set count [pad_up $root_loads [dict get $tree_sinks $region] $target 1e9]
+  puts [format "tree %s: mean %.1f ps, now %.1f against %.1f, %d pad buffers at the root" $region $mean \
+    [mean_arrival [dict get $tree_sinks $region]] $target $count]
+}
+
+# Leaf buffers whose sinks still arrive early are padded up to the skew goal below the latest sink.
+set all_sinks [concat {*}[dict values $tree_sinks]]
+lassign [spread $all_sinks] earliest latest
+set floor [expr {$latest - $skew_goal}]
+set padded 0
+foreach region [dict keys $regions] {
+  foreach leaf [leaf_buffers [get_nets [dict get $gated_nets $region]]] {
+    set output [get_pins [$leaf getName]/Y]
+    set sinks [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+    set sinks [lmap pin $sinks {expr {[is_buffer [get_cells -of_objects $pin]] ? [continue] : $pin}}]
+    lassign [spread $sinks] low high
+    if {$low < $floor} {
+      incr padded [pad_up [get_pins [$leaf getName]/A] $sinks [expr {$floor + ($high - $low) / 2}] $latest]
+    }
+  }
+}
+puts [format "leaf padding: %d buffers, floor %.1f ps, latest %.1f ps" $padded $floor $latest]
+
+# The controller's enable flop and the ungated clk_obs branch are padded up to their clock's mean.
+set core_mean [mean_arrival $all_sinks]
+foreach pin [get_pins -of_objects [get_nets [$centre_net getName]] -filter "direction == input"] {
+  set cell [get_cells -of_objects $pin]
+  if {![string match ICG* [get_property $cell ref_name]] && ![is_buffer $cell]} {
+    pad_up $pin $pin $core_mean $latest
+  }
+}
+set obs_sinks [tree_sinks [get_nets [$obs_gated_net getName]]]
+set obs_pins [get_pins $obs_ungated]
+pad_up $obs_pins $obs_pins [mean_arrival $obs_sinks] [lindex [spread $obs_sinks] 1]
+
+detailed_placement
+estimate_parasitics -placement
+
+# The root padding changed the gates' loads, so the leg buffers are sized again, now to the mean of
+# the four regional gate outputs.
+set outputs [lmap region {tbl mod cap adp} {arrival [gate_pin $region output]}]
+size_legs [dict keys $regions] output [expr {[tcl::mathop::+ {*}$outputs] / 4.0}]
+estimate_parasitics -placement
+foreach region [dict keys $regions] {
+  lassign [spread [dict get $tree_sinks $region]] low high
+  puts [format "tree %s: gate output %.1f ps, sinks %.1f to %.1f ps" $region [arrival [gate_pin $region output]] $low $high]
+}
+
+# TIMING REPAIR
+# The constraints are read again so that port budgets count from the tree's mean arrival.
+set ::clock_tree_built 1
+read_constraints constraints/${design}_func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_tns > $reports/4_cts_timing_unrepaired.txt
+report_wns >> $reports/4_cts_timing_unrepaired.txt
+report_worst_slack -max >> $reports/4_cts_timing_unrepaired.txt
+report_worst_slack -min >> $reports/4_cts_timing_unrepaired.txt
+
+save_stage 4_1_tree
+repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 15 -max_buffer_percent 30
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_supplies
+
+# REPORTS
+estimate_parasitics -placement
+report_design_area
+report_tns > $reports/4_cts_timing.txt
+report_wns >> $reports/4_cts_timing.txt
+report_worst_slack -max >> $reports/4_cts_timing.txt
+report_worst_slack -min >> $reports/4_cts_timing.txt
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 >> $reports/4_cts_timing.txt
+report_checks -path_delay min -group_path_count 10 -digits 1 >> $reports/4_cts_timing.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/4_cts_timing.txt
+report_clock_latency -digits 1 >> $reports/4_cts_timing.txt
+
+save_stage 4_cts

@@ -1,0 +1,77 @@
+source flow/setup.tcl
+source flow/corners.tcl
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+set reports $build/reports
+file mkdir $reports
+
+read_db $build/5_route.odb
+read_corner_libraries {slow SS fast FF}
+set_dont_use $dont_use
+set_wire_parasitics
+
+# FILL
+# Every row is filled with plain filler cells of each threshold flavour, since a gap takes the
+# implant of its neighbours. Decap cells would be placed under existing wires and can break their
+# spacing, so none go in after routing.
+filler_placement [concat {*}[lmap vt {L R SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
+check_placement -verbose
+global_connect
+check_supplies
+
+# FINAL DATABASE
+# Written before extraction, which drops the router's patches.
+save_stage 6_final
+write_def $build/6_final.def
+write_verilog $build/6_final.v
+
+# GDS
+# KLayout streams the DEF with the platform's layer map, from a copy of its technology file whose LEF
+# paths are absolute. Relative ones would count from the DEF's folder and the vias would be lost with
+# only a warning. The SRAM models have no layout, so their cells may stay empty.
+set lef_files [list $platform/lef/asap7_tech_1x_201209.lef]
+foreach vt {L R SL} {
+  lappend lef_files $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $macros {
+  lappend lef_files $platform/lef/$macro.lef
+}
+set file [open $platform/KLayout/asap7.lyt]
+set technology [read $file]
+close $file
+set lef_elements [join [lmap lef $lef_files {string cat <lef-files> [file normalize $lef] </lef-files>}] ""]
+regsub {<lef-files>.*?</lef-files>} $technology $lef_elements technology
+set file [open $build/6_final.lyt w]
+puts -nonewline $file $technology
+close $file
+
+set gds_files [lmap vt {L R SL} {string cat $platform/gds/asap7sc7p5t_28_${vt}_220121a.gds}]
+set ::env(GDS_ALLOW_EMPTY) {fake.*}
+exec klayout -zz \
+  -rd design_name=$design \
+  -rd in_def=[file normalize $build/6_final.def] \
+  -rd in_files=[join $gds_files " "] \
+  -rd seal_file= \
+  -rd out_file=[file normalize $build/6_final.gds] \
+  -rd tech_file=[file normalize $build/6_final.lyt] \
+  -rd layer_map= \
+  -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
+
+# FINAL TIMING
+# Extracted parasitics at both corners, against the constraints as read after the tree.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_final.spef
+set ::clock_tree_built 1
+read_constraints constraints/${design}_func.sdc
+set_propagated_clock [all_clocks]
+set timing $reports/6_final_timing.txt
+report_tns > $timing
+report_wns >> $timing
+report_worst_slack -max >> $timing
+report_worst_slack -min >> $timing
+foreach corner {slow fast} {
+  foreach side {max min} {
+    report_checks -path_delay $side -scenes $corner -group_path_count 5 -digits 1 >> $timing
+  }
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing

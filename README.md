@@ -14,7 +14,8 @@ top right, the keep-out bottom right. Flops are coloured by unit: predistorter g
 yellow, modulator cyan, capture magenta, adaptation red, controller dark green, ring node purple,
 ingress blue.
 
-**Status: not signed off.** The design is placed, not routed. The RTL is not frozen.
+**Status: not signed off.** The design is placed. A trial clock tree and global route have run on it,
+but detailed routing has not. The RTL is not frozen.
 
 ## Targets and measured figures
 
@@ -26,11 +27,11 @@ ingress blue.
 | starting utilisation without the keep-out | 52% | 51.81% | runs/2026-12-25-place-one-lane.rst | met |
 | cells | about 48,000 planned, 96,000 ceiling | 76,761 after synthesis | runs/2026-12-25-first-synthesis.rst | over plan, under ceiling |
 | SLVT share | 35% or less | 7.2% of 80,200 placed cells | runs/2026-12-25-place-one-lane.rst | met at placement |
-| setup and hold in both modes after routing | 0 ps | not run | | open |
-| clk_core insertion delay | 350 ps or less | not run (no clock tree yet) | | open |
-| clk_core skew, gated and ungated | 80 ps or less | not run | | open |
-| regional gate output arrivals | within 25 ps | not run | | open |
-| clk_obs insertion and skew | 350 ps, 80 ps | not run | | open |
+| setup and hold in both modes after routing | 0 ps | global route only: setup -34.0 ps SS, hold +6.8 ps | runs/2026-12-25-route.rst | open |
+| clk_core insertion delay | 350 ps or less | 324.4 ps SS, 219.8 ps FF (estimate: trial tree, unrouted) | runs/2026-12-25-cts.rst | open until routed |
+| clk_core skew, gated and ungated | 80 ps or less | 62.1 ps SS, 48.3 ps FF (estimate) | runs/2026-12-25-cts.rst | open until routed |
+| regional gate output arrivals | within 25 ps | 5.3 ps SS, 9.2 ps FF spread (estimate) | runs/2026-12-25-clock-trunk.rst | open until routed |
+| clk_obs insertion and skew | 350 ps, 80 ps | 193.6 ps and 70.0 ps SS (estimate) | runs/2026-12-25-cts.rst | open until routed |
 | receive-slot standard-cell power | 15% of full load or less | not run | | open |
 | static IR drop | 3% per rail or less | not run | | open |
 | in-band SQNR of the modulator | no target | 19.3 dB block-parallel against 46.7 dB serial | `python3 model/sqnr.py` | finding S5 |
@@ -44,8 +45,11 @@ under `signoff` (lock, design and bench), and all 50 mutants of the draw are cau
 designed floorplan with the SS setup slack above, and `signoff run --early` passes on the placed
 database.
 
-Open: scan stitching, the clock trunk and trees, routing, GDS, the whole sign-off run in both modes,
-the hand-off views, coverage and the project's own clock, power and reset scripts. The
+Open: detailed routing, GDS, the whole sign-off run in both modes, the hand-off views, coverage,
+the scan shift simulation, the receive-slot power and four-state reset scripts, and RTL freeze. The
+scan chains are stitched at placement, and the clock trunk, tree and routing stages
+(`make cts route finish`) and the clock report (`make clock-report`) exist but are not yet part of
+a whole run. Clock figures so far are estimates on placement wires. The
 block-parallel modulator's SQNR (S5) and the cell count (S6) are open findings in the design review
 table.
 
@@ -76,6 +80,8 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME` (default /opt/orfs/flow).
 |---|---|
 | `make ci` | the test command: what CI runs (about 30 minutes) |
 | `make synth`, `make floorplan`, `make place` | the flow to placement, into build/dpd_tx/ |
+| `make cts`, `make route`, `make finish` | clock tree, routing, fill and GDS (trial stages) |
+| `make clock-report` | the project's clock figures at SS and FF in both modes |
 | `make check` | the floorplan check on the placed database |
 | `make picture` | the layout picture |
 | `signoff run signoff/dpd_tx.toml --only lock,design,bench` | the testbench under sign-off |
