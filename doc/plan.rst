@@ -125,7 +125,8 @@ Each gate is an ``ICGx2`` behind ``dpd_clock_gate``, with ``test_mode`` on its t
 trunk is balanced so that the four gate outputs arrive within 25 ps of each other, and the trees
 below the five legs are balanced against each other so that every flop and macro clock pin of
 ``clk_core`` sees at most 350 ps of insertion and 80 ps of skew. The SRAM clock pins are taken off
-the tree before tree synthesis and joined to their region's register tree afterwards.
+the tree before tree synthesis and joined to their region's register tree afterwards. The trunk
+as built, with its measured tap arrivals, is described in Clock trunk.
 
 ``clk_obs`` enters at the top edge over the feedback capture and splits at once. The ungated
 branch clocks the obs reset synchroniser and the two-flop synchroniser of the obs gate's enable,

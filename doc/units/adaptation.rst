@@ -38,7 +38,7 @@ The engine is built from the following modules.
      - operand select and register, one ``dpd_cmul``
    * - ``dpd_energy_unit``
      - 1
-     - |a|² on one ``dpd_cmul``, error energy sum
+     - abs(a)² on one ``dpd_cmul``, error energy sum
    * - ``dpd_mag_index``
      - 1
      - feedback index idx(y)
@@ -116,7 +116,7 @@ Arithmetic
 The captures hold z(k), the reference, and y(k), the feedback, for k = 0 to 1,023.
 
 **Lag search.** The magnitude estimate of a sample is
-mag(s) = (max(|I|, |Q|) + (min(|I|, |Q|) >> 1)) >> 8, with |-32768| = 32768, so mag is at
+mag(s) = (max(abs(I), abs(Q)) + (min(abs(I), abs(Q)) >> 1)) >> 8, with abs(-32768) = 32768, so mag is at
 most 192. For each lag l in {-1, 0, +1}:
 
 - C(l) = sum over k = 3..66 of mag(z(k)) · mag(y(k + l))
@@ -238,7 +238,7 @@ of the cycle given.
    * - 22
      - e registered
    * - 23
-     - gradients of taps 0, 1, 2 on lanes 0, 1, 2, and |e|² on the energy unit
+     - gradients of taps 0, 1, 2 on lanes 0, 1, 2, and abs(e)² on the energy unit
    * - 25
      - shadow read requests S_m[idx_m]
    * - 27
