@@ -171,6 +171,12 @@ Findings from the first implementation
      - None yet. Integration notes tell the user to reset the core or let a full cycle run. Discarding a
        waiting capture when the bit is cleared would close it.
      - Open; no test yet.
+   * - S8
+     - The ring node holds one immediate busy or error response. A second request that needs one while it
+       waits behind forwarded traffic gets no response, and the ring master waits for its own time-out.
+     - low
+     - None yet. A second response slot, or answering busy only once the first has left, would close it.
+     - Open; the ring unit test does not reach it.
 
 Smaller points
 --------------
