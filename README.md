@@ -50,7 +50,7 @@ the scan shift simulation, the receive-slot power and four-state reset scripts, 
 scan chains are stitched at placement, and the clock trunk, tree and routing stages
 (`make cts route finish`) and the clock report (`make clock-report`) exist but are not yet part of
 a whole run. Clock figures so far are estimates on placement wires. The
-block-parallel modulator's SQNR (S5), the cell count (S6), a stale capture after ``adapt_enable`` is
+block-parallel modulator's SQNR (S5), the cell count (S6), a stale capture after `adapt_enable` is
 cleared (S7) and a dropped ring response (S8) are open findings in the design review table.
 
 ## Layout of the repository
