@@ -21,28 +21,28 @@ but detailed routing has not. The RTL is not frozen.
 
 | item | target | measured | from | state |
 |---|---|---|---|---|
-| output throughput | 8 bits a cycle | 8.000 | bench `workload`, runs/2026-12-25-bench.rst | met |
-| adaptation pass, lanes times cycles | 6,500 or less | 6,322 (1 lane) | bench `workload`, runs/2026-12-25-bench.rst | met |
-| placed setup slack at SS (ideal clocks, 5% OCV, 28 ps uncertainty) | within about 5% of the period (-47 ps) | WNS 0.0 ps, TNS 0.0 ps | runs/2026-12-25-place-one-lane.rst | met at placement |
-| starting utilisation without the keep-out | 52% | 51.81% | runs/2026-12-25-place-one-lane.rst | met |
-| cells | about 48,000 planned, 96,000 ceiling | 76,761 after synthesis | runs/2026-12-25-first-synthesis.rst | over plan, under ceiling |
-| SLVT share | 35% or less | 7.2% of 80,200 placed cells | runs/2026-12-25-place-one-lane.rst | met at placement |
-| setup and hold in both modes after routing | 0 ps | global route only: setup -34.0 ps SS, hold +6.8 ps | runs/2026-12-25-route.rst | open |
-| clk_core insertion delay | 350 ps or less | 324.4 ps SS, 219.8 ps FF (estimate: trial tree, unrouted) | runs/2026-12-25-cts.rst | open until routed |
-| clk_core skew, gated and ungated | 80 ps or less | 62.1 ps SS, 48.3 ps FF (estimate) | runs/2026-12-25-cts.rst | open until routed |
-| regional gate output arrivals | within 25 ps | 5.3 ps SS, 9.2 ps FF spread (estimate) | runs/2026-12-25-clock-trunk.rst | open until routed |
-| clk_obs insertion and skew | 350 ps, 80 ps | 193.6 ps and 70.0 ps SS (estimate) | runs/2026-12-25-cts.rst | open until routed |
+| output throughput | 8 bits a cycle | 8.000 | 5604468, bench `workload` (runs/2026-12-25-bench.rst) | met |
+| adaptation pass, lanes times cycles | 6,500 or less | 6,322 (1 lane) | 5604468, bench `workload` (runs/2026-12-25-bench.rst) | met |
+| placed setup slack at SS (ideal clocks, 5% OCV, 28 ps uncertainty) | within about 5% of the period (-47 ps) | WNS 0.0 ps, TNS 0.0 ps | 52c4822, `make ci` (runs/2026-12-25-place-one-lane.rst) | met at placement |
+| starting utilisation without the keep-out | 52% | 51.81% | 52c4822, `make ci` (runs/2026-12-25-place-one-lane.rst) | met |
+| cells | about 48,000 planned, 96,000 ceiling | 76,761 after synthesis | 52c4822, `make ci` (runs/2026-12-25-first-synthesis.rst) | over plan, under ceiling |
+| SLVT share | 35% or less | 7.2% of 80,200 placed cells | 52c4822, `make ci` (runs/2026-12-25-place-one-lane.rst) | met at placement |
+| setup and hold in both modes after routing | 0 ps | global route only: setup -34.0 ps SS, hold +6.8 ps | c9c6da3 with the stage scripts of 140766a (runs/2026-12-25-route.rst) | open |
+| clk_core insertion delay | 350 ps or less | 324.4 ps SS, 219.8 ps FF (estimate: trial tree, unrouted) | c9c6da3 with the stage scripts of 140766a (runs/2026-12-25-cts.rst) | open until routed |
+| clk_core skew, gated and ungated | 80 ps or less | 62.1 ps SS, 48.3 ps FF (estimate) | as above | open until routed |
+| regional gate output arrivals | within 25 ps | 5.3 ps SS, 9.2 ps FF spread (estimate) | as above (runs/2026-12-25-clock-trunk.rst) | open until routed |
+| clk_obs insertion and skew | 350 ps, 80 ps | 193.6 ps and 70.0 ps SS (estimate) | as above | open until routed |
 | receive-slot standard-cell power | 15% of full load or less | not run | | open |
 | static IR drop | 3% per rail or less | not run | | open |
-| in-band SQNR of the modulator | no target | 19.3 dB block-parallel against 46.7 dB serial | `python3 model/sqnr.py` | finding S5 |
+| in-band SQNR of the modulator | no target | 19.3 dB block-parallel against 46.7 dB serial | 90bef1e, `python3 model/sqnr.py` | finding S5 |
 
-Figures name the record under runs/ that made them. Each record names its commit.
+Each figure names the commit and the run that made it, with its record under runs/.
 
 ## What is closed and what is open
 
 Closed: every unit and macro is in at full size. The testbench passes its eight runs on the RTL
-under `signoff` (lock, design and bench), and all 50 mutants of the draw are caught. `ADAPT_LANES` is 1, set from the first per-unit count. The design is placed on the
-designed floorplan with the SS setup slack above, and `signoff run --early` passes on the placed
+under `signoff` (lock, design and bench), and all 50 mutants of the draw are caught.
+`ADAPT_LANES` is 1, set from the first per-unit count. The design is placed on the designed floorplan with the SS setup slack above, and `signoff run --early` passes on the placed
 database.
 
 Open: detailed routing, GDS, the whole sign-off run in both modes, the hand-off views, coverage,
