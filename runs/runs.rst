@@ -71,3 +71,12 @@ area reported by the placer. A dash means that the stage was not reached.
      - 0
      - -
      - -
+   * - cts-make
+     - 140766a on the 52c4822 placement
+     - clock tree, repaired at SS and FF
+     - 0.0 (+2.2)
+     - 0.0
+     - 10.9
+     - -
+     - -
+     - 16,902

@@ -28,10 +28,10 @@ but detailed routing has not. The RTL is not frozen.
 | cells | about 48,000 planned, 96,000 ceiling | 76,761 after synthesis | 52c4822, `make ci` (runs/2026-12-25-first-synthesis.rst) | over plan, under ceiling |
 | SLVT share | 35% or less | 7.2% of 80,200 placed cells | 52c4822, `make ci` (runs/2026-12-25-place-one-lane.rst) | met at placement |
 | setup and hold in both modes after routing | 0 ps | global route only: setup -34.0 ps SS, hold +6.8 ps | c9c6da3 with the stage scripts of 140766a (runs/2026-12-25-route.rst) | open |
-| clk_core insertion delay | 350 ps or less | 324.4 ps SS, 219.8 ps FF (estimate: trial tree, unrouted) | c9c6da3 with the stage scripts of 140766a (runs/2026-12-25-cts.rst) | open until routed |
-| clk_core skew, gated and ungated | 80 ps or less | 62.1 ps SS, 48.3 ps FF (estimate) | as above | open until routed |
-| regional gate output arrivals | within 25 ps | 5.3 ps SS, 9.2 ps FF spread (estimate) | as above (runs/2026-12-25-clock-trunk.rst) | open until routed |
-| clk_obs insertion and skew | 350 ps, 80 ps | 193.6 ps and 70.0 ps SS (estimate) | as above | open until routed |
+| clk_core insertion delay | 350 ps or less | 327.0 ps SS, 219.2 ps FF (estimate: tree on placement wires) | 140766a, `make cts clock-report` (runs/2026-12-25-cts-make.rst) | open until routed |
+| clk_core skew, gated and ungated | 80 ps or less | 69.1 ps SS, 46.1 ps FF (estimate) | as above | open until routed |
+| regional gate output arrivals | within 25 ps | 3.4 ps SS, 8.2 ps FF spread (estimate) | as above | open until routed |
+| clk_obs insertion and skew | 350 ps, 80 ps | 158.2 ps and 79.1 ps SS (estimate) | as above | open until routed |
 | receive-slot standard-cell power | 15% of full load or less | not run | | open |
 | static IR drop | 3% per rail or less | not run | | open |
 | in-band SQNR of the modulator | no target | 19.3 dB block-parallel against 46.7 dB serial | 90bef1e, `python3 model/sqnr.py` | finding S5 |
