@@ -13,7 +13,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 SDC := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
 SETUP := flow/setup.tcl
 
-.PHONY: all synth floorplan place cts route finish clock-report test-clock check check-fails picture ci clean FORCE
+.PHONY: all synth floorplan place cts route finish clock-report test-clock check check-fails picture reset-x test-reset-x ci clean FORCE
 all: place
 
 # INPUT STAMPS
@@ -125,6 +125,14 @@ check-fails: $(BUILD)/3_place.odb
 picture: $(BUILD)/3_place.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(BUILD)/3_place.odb PICTURE_PNG=doc/layout_place.png \
 	  openroad -no_init -exit scripts/layout_picture.tcl > $(LOGS)/picture.log 2>&1
+
+# FOUR-STATE RESET
+# Icarus, from X in every register: no control output may stay unknown after reset.
+reset-x:
+	scripts/reset_x.sh
+
+test-reset-x:
+	tests/cases/reset_x_unreset_output/run.sh
 
 # CI
 # The test command: the function checks under signoff, the unit tests and the flow to placement.

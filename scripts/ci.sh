@@ -24,13 +24,17 @@ step() {
 }
 
 # FUNCTION
-step signoff_function signoff run signoff/dpd_tx.toml --only lock,design,bench,mutants --out build/signoff/ci_function
+step signoff_function signoff run signoff/dpd_tx.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
 
 # UNIT TESTS
 for test in tests/units/*/run.sh; do
   unit=$(basename "$(dirname "$test")")
   step "unit_$unit" bash "$test"
 done
+
+# FOUR-STATE RESET
+step reset_x make reset-x
+step reset_x_fails make test-reset-x
 
 # FLOW TO PLACEMENT
 step flow_place make place
