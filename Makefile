@@ -13,7 +13,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 SDC := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
 SETUP := flow/setup.tcl
 
-.PHONY: all synth floorplan place cts route finish clock-report test-clock check check-fails picture reset-x test-reset-x ci clean FORCE
+.PHONY: all synth floorplan place cts route eco finish clock-report test-clock check check-fails picture scan-shift test-scan reset-x test-reset-x ci clean FORCE
 all: place
 
 # INPUT STAMPS
@@ -75,6 +75,10 @@ $(STAMPS)/cts.md5: $(SETUP) flow/corners.tcl flow/cts.tcl $(SDC) FORCE
 	$(stamp)
 $(STAMPS)/route.md5: $(SETUP) flow/corners.tcl flow/route.tcl FORCE
 	$(stamp)
+$(STAMPS)/extract.md5: $(SETUP) flow/corners.tcl flow/extract.tcl FORCE
+	$(stamp)
+$(STAMPS)/eco.md5: $(SETUP) flow/corners.tcl flow/eco.tcl $(SDC) FORCE
+	$(stamp)
 $(STAMPS)/finish.md5: $(SETUP) flow/corners.tcl flow/finish.tcl FORCE
 	$(stamp)
 
@@ -92,10 +96,22 @@ $(BUILD)/5_route.odb: $(BUILD)/4_cts.odb $(STAMPS)/route.md5
 	@mkdir -p $(LOGS)
 	openroad -no_init -exit -threads 8 flow/route.tcl > $(LOGS)/5_route.log 2>&1 || (tail -20 $(LOGS)/5_route.log; exit 1)
 
+# TIMING ECO
+# Extracted wires of the routed design, then a repair round whose touched nets are routed again.
+eco: $(BUILD)/5_eco.odb
+
+$(BUILD)/5_route.spef: $(BUILD)/5_route.odb $(STAMPS)/extract.md5
+	@mkdir -p $(LOGS)
+	STAGE=5_route openroad -no_init -exit flow/extract.tcl > $(LOGS)/5_2_extract.log 2>&1 || (tail -20 $(LOGS)/5_2_extract.log; exit 1)
+
+$(BUILD)/5_eco.odb: $(BUILD)/5_route.odb $(BUILD)/5_route.spef $(STAMPS)/eco.md5
+	@mkdir -p $(LOGS)
+	openroad -no_init -exit -threads 8 flow/eco.tcl > $(LOGS)/5_3_eco.log 2>&1 || (tail -20 $(LOGS)/5_3_eco.log; exit 1)
+
 # FINISH
 finish: $(BUILD)/6_final.gds
 
-$(BUILD)/6_final.odb $(BUILD)/6_final.gds: $(BUILD)/5_route.odb $(STAMPS)/finish.md5
+$(BUILD)/6_final.odb $(BUILD)/6_final.gds: $(BUILD)/5_eco.odb $(STAMPS)/finish.md5
 	@mkdir -p $(LOGS)
 	openroad -no_init -exit -threads 8 flow/finish.tcl > $(LOGS)/6_finish.log 2>&1 || (tail -20 $(LOGS)/6_finish.log; exit 1)
 
@@ -125,6 +141,16 @@ check-fails: $(BUILD)/3_place.odb
 picture: $(BUILD)/3_place.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(BUILD)/3_place.odb PICTURE_PNG=doc/layout_place.png \
 	  openroad -no_init -exit scripts/layout_picture.tcl > $(LOGS)/picture.log 2>&1
+
+# SCAN SHIFT
+# A pattern through every chain of the final netlist, and the same check on a netlist with broken chains.
+NETLIST ?= $(BUILD)/6_final.v
+
+scan-shift: $(NETLIST)
+	python3 scripts/scan_shift.py $(NETLIST)
+
+test-scan: $(NETLIST)
+	tests/cases/scan_broken_chain/run.sh $(NETLIST)
 
 # FOUR-STATE RESET
 # Icarus, from X in every register: no control output may stay unknown after reset.

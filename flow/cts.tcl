@@ -479,7 +479,9 @@ report_worst_slack -min >> $reports/4_cts_timing_unrepaired.txt
 
 save_stage 4_1_tree
 repair_design
-repair_timing -setup -setup_margin 5
+# Global routing took 35 ps of setup slack against the placement estimates in the first trial
+# (runs: Global route), so setup is repaired here with that much to spare.
+repair_timing -setup -setup_margin 35
 repair_timing -hold -hold_margin 15 -max_buffer_percent 30
 
 detailed_placement

@@ -4,7 +4,7 @@ set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 set reports $build/reports
 file mkdir $reports
 
-read_db $build/5_route.odb
+read_db $build/5_eco.odb
 read_corner_libraries {slow SS fast FF}
 set_dont_use $dont_use
 set_wire_parasitics
@@ -17,6 +17,20 @@ filler_placement [concat {*}[lmap vt {L R SL} {list FILLER_ASAP7_75t_$vt FILLERx
 check_placement -verbose
 global_connect
 check_supplies
+
+# NET NAMES
+# The clock stage names each of its buffers after its output net. Verilog keeps instances and nets in
+# one name space, so those nets are renamed before the netlist is written.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "nets renamed after their driving instance: $renamed"
 
 # FINAL DATABASE
 # Written before extraction, which drops the router's patches.

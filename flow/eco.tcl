@@ -1,0 +1,92 @@
+source flow/setup.tcl
+source flow/corners.tcl
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+set reports $build/reports
+file mkdir $reports
+
+# ROUTED DATABASE
+# Timing comes from the routing stage's extraction, read at both corners. Extracting here would drop
+# the router's patches from the database that this stage saves.
+read_db $build/5_route.odb
+read_corner_libraries {slow SS fast FF}
+set_dont_use $dont_use
+set_wire_parasitics
+set_wire_rc -clock -layer M5
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/5_route.spef
+}
+set ::clock_tree_built 1
+read_constraints constraints/${design}_func.sdc
+set_propagated_clock [all_clocks]
+
+proc report_timing_to {file} {
+  report_tns > $file
+  report_wns >> $file
+  report_worst_slack -max >> $file
+  report_worst_slack -min >> $file
+  foreach corner {slow fast} {
+    foreach side {max min} {
+      report_checks -path_delay $side -scenes $corner -group_path_count 5 -digits 1 >> $file
+    }
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+}
+report_timing_to $reports/5_3_eco_before.txt
+
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "routed: worst setup %.1f ps, worst hold %.1f ps" $setup $hold]
+
+# ECO ROUND
+# Cells that repair resizes, adds or moves lose their wires, and only their nets are routed again.
+if {$setup < 0 || $hold < 0} {
+  set block [ord::get_db_block]
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+
+  global_route -start_incremental
+  repair_design
+  if {$setup < 0} {
+    repair_timing -setup -setup_margin 5
+  }
+  repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+  detailed_placement
+  check_placement -verbose
+
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [dict size $touched] nets routed again"
+
+  global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
+  detailed_route -output_drc $reports/5_3_eco_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose 1
+  global_connect
+  check_supplies
+  save_stage 5_eco
+
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  report_timing_to $reports/5_3_eco_after.txt
+} else {
+  save_stage 5_eco
+}
