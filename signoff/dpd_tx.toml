@@ -43,3 +43,38 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement and the RTL ties scan_out low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["cap_req", "cr_ack", "fb_ack", "fb_idle", "rc_req", "u_controller.u_slot_sequencer.gate_obs_qDFFHQNx1_ASAP7_75t_L"]
+reason = "level request and acknowledge of the feedback capture and the ring access, and the obs gate enable, each into a dpd_sync chain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["cr_status", "cr_rdata"]
+reason = "the ring access response is held from before cr_ack rises until the ring side has seen it and dropped its request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["rc_we", "rc_addr", "rc_wdata"]
+reason = "the ring access is held from before rc_req rises until the core side has acknowledged it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["loop_delay"]
+reason = "LOOP_DELAY is static while the feedback request is high, and the obs side loads it only after the synchronised request rises"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_obs_n", "rst_ring_n"]
+to = ["u_rst_core.stage1", "u_rst_core.stage2", "u_rst_obs.stage1", "u_rst_obs.stage2", "u_rst_ring.stage1", "u_rst_ring.stage2"]
+modes = ["func"]
+reason = "each reset asserts asynchronously and releases through its own two-stage synchroniser"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+to = ["u_ctl_leg_enable.enable_qDFFASRHQNx1_ASAP7_75t_L"]
+modes = ["func"]
+reason = "the controller leg's enable flop is set by the core reset and loads 1 on every edge, so the release time never changes its output"
