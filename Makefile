@@ -13,7 +13,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 SDC := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
 SETUP := flow/setup.tcl
 
-.PHONY: all synth floorplan place cts route eco finish clock-report test-clock check check-fails picture scan-shift test-scan reset-x test-reset-x ci clean FORCE
+.PHONY: all synth floorplan place cts route eco finish clock-report test-clock check check-fails picture views area-report test-area scan-shift test-scan reset-x test-reset-x ci clean FORCE
 all: place
 
 # INPUT STAMPS
@@ -141,6 +141,56 @@ check-fails: $(BUILD)/3_place.odb
 picture: $(BUILD)/3_place.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(BUILD)/3_place.odb PICTURE_PNG=doc/layout_place.png \
 	  openroad -no_init -exit scripts/layout_picture.tcl > $(LOGS)/picture.log 2>&1
+
+# HAND-OFF VIEWS
+# One OpenROAD session a view, and one a corner and mode for the timing models, so that no model
+# sees a second corner.
+VIEWS := $(BUILD)/views
+VIEW_DATABASE ?= $(BUILD)/6_final.odb
+VIEW_SESSION = DATABASE=$(VIEW_DATABASE) VIEWS=$(VIEWS) $(OPENROAD) flow/views.tcl
+VIEW_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_power.v \
+  $(VIEWS)/$(DESIGN).spef $(foreach mode,func shift,$(VIEWS)/$(DESIGN)_$(mode).sdc \
+  $(foreach corner,SS TT FF,$(VIEWS)/$(DESIGN)_$(mode)_$(corner).lib))
+
+views: $(VIEW_FILES)
+
+$(STAMPS)/views.md5: $(SETUP) flow/corners.tcl flow/views.tcl $(SDC) FORCE
+	$(stamp)
+
+$(VIEWS)/$(DESIGN).gds: $(basename $(VIEW_DATABASE)).gds $(STAMPS)/views.md5
+	@mkdir -p $(LOGS)
+	VIEW=gds $(VIEW_SESSION) > $(LOGS)/views_gds.log 2>&1 || (tail -20 $(LOGS)/views_gds.log; exit 1)
+
+$(VIEWS)/$(DESIGN).lef: $(VIEW_DATABASE) $(STAMPS)/views.md5
+	@mkdir -p $(LOGS)
+	VIEW=lef $(VIEW_SESSION) > $(LOGS)/views_lef.log 2>&1 || (tail -20 $(LOGS)/views_lef.log; exit 1)
+
+$(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_power.v &: $(VIEW_DATABASE) $(STAMPS)/views.md5
+	@mkdir -p $(LOGS)
+	VIEW=netlist $(VIEW_SESSION) > $(LOGS)/views_netlist.log 2>&1 || (tail -20 $(LOGS)/views_netlist.log; exit 1)
+
+$(VIEWS)/$(DESIGN).spef: $(VIEW_DATABASE) $(STAMPS)/views.md5
+	@mkdir -p $(LOGS)
+	VIEW=spef $(VIEW_SESSION) > $(LOGS)/views_spef.log 2>&1 || (tail -20 $(LOGS)/views_spef.log; exit 1)
+
+$(VIEWS)/$(DESIGN)_%.sdc: $(VIEW_DATABASE) $(VIEWS)/$(DESIGN).spef $(STAMPS)/views.md5
+	@mkdir -p $(LOGS)
+	VIEW=sdc MODE=$* $(VIEW_SESSION) > $(LOGS)/views_sdc_$*.log 2>&1 || (tail -20 $(LOGS)/views_sdc_$*.log; exit 1)
+
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEW_DATABASE) $(VIEWS)/$(DESIGN).spef $(STAMPS)/views.md5
+	@mkdir -p $(LOGS)
+	VIEW=liberty MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) $(VIEW_SESSION) \
+	  > $(LOGS)/views_lib_$*.log 2>&1 || (tail -20 $(LOGS)/views_lib_$*.log; exit 1)
+
+# AREA REPORT
+# Utilisation without the keep-out and the SLVT share of the final cells.
+AREA_DATABASE ?= $(BUILD)/6_final.odb
+
+area-report: $(AREA_DATABASE)
+	openroad -python -exit scripts/area_report.py $(AREA_DATABASE)
+
+test-area: $(BUILD)/3_place.odb
+	tests/cases/slvt_over_limit/run.sh $(BUILD)/3_place.odb
 
 # SCAN SHIFT
 # A pattern through every chain of the final netlist, and the same check on a netlist with broken chains.

@@ -28,8 +28,23 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 if {$routed} {
+  # Extraction alone leaves the nets of an unnamed corner unannotated, so the SPEF is read back.
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set spef $build/clock_report_${corner}_${mode}.spef
+  write_spef $spef
+  read_spef $spef
+  # Dangling repair buffers may stay unannotated, a clock net never.
+  with_output_to_variable report {report_parasitic_annotation -report_unannotated}
+  if {![regexp {Found (\d+) unannotated drivers} $report -> unannotated]} {
+    error "clock report: no parasitic annotation report\n$report"
+  }
+  foreach name [regexp -all -inline {\S+/\S+} $report] {
+    set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+      error "clock report: clock driver $name has no parasitics"
+    }
+  }
   set parasitics extracted
 } else {
   estimate_parasitics -placement
