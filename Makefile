@@ -73,6 +73,8 @@ $(BUILD)/3_place.odb: $(BUILD)/2_floorplan.odb $(STAMPS)/place.md5
 
 $(STAMPS)/cts.md5: $(SETUP) flow/corners.tcl flow/cts.tcl $(SDC) FORCE
 	$(stamp)
+$(STAMPS)/shift_hold.md5: $(SETUP) flow/corners.tcl flow/shift_hold.tcl $(SDC) FORCE
+	$(stamp)
 $(STAMPS)/route.md5: $(SETUP) flow/corners.tcl flow/route.tcl FORCE
 	$(stamp)
 $(STAMPS)/extract.md5: $(SETUP) flow/corners.tcl flow/extract.tcl FORCE
@@ -85,8 +87,12 @@ $(STAMPS)/finish.md5: $(SETUP) flow/corners.tcl flow/finish.tcl FORCE
 # CLOCK TREE
 cts: $(BUILD)/4_cts.odb
 
-$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb $(STAMPS)/cts.md5
-	$(call openroad_stage,cts,4_cts)
+$(BUILD)/4_2_func.odb: $(BUILD)/3_place.odb $(STAMPS)/cts.md5
+	$(call openroad_stage,cts,4_1_cts)
+
+# Hold in the shift mode, in a session of its own.
+$(BUILD)/4_cts.odb: $(BUILD)/4_2_func.odb $(STAMPS)/shift_hold.md5
+	$(call openroad_stage,shift_hold,4_2_shift_hold)
 
 # ROUTING
 # Routing and finishing take eight threads.

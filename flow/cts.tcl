@@ -58,7 +58,7 @@ proc flop_centroid {net} {
 
 proc add_buffer {name cell input_net x y} {
   set inst [odb::dbInst_create $::block [master $cell] $name]
-  set output_net [odb::dbNet_create $::block $name]
+  set output_net [odb::dbNet_create $::block ${name}_net]
   $output_net setSigType CLOCK
   [$inst findITerm A] connect $input_net
   [$inst findITerm Y] connect $output_net
@@ -298,12 +298,14 @@ puts "sram clock pins taken off: [llength $sram_pins]"
 # CLOCK TREES
 # Only the gated nets and clk_ring get trees, so the trunk above the gates stays as placed.
 set tree_nets [concat [dict values $gated_nets] [list [$obs_gated_net getName] clk_ring]]
+# Leaf clusters span at most 50 um: at 80 um some leaf buffers drove clock pins at 72 ps at the
+# typical corner, over the 60 ps limit.
 clock_tree_synthesis -clk_nets $tree_nets \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
   -root_buf BUFx12f_ASAP7_75t_SL \
   -sink_clustering_enable \
   -sink_clustering_size 30 \
-  -sink_clustering_max_diameter 80 \
+  -sink_clustering_max_diameter 50 \
   -distance_between_buffers 60 \
   -dont_use_dummy_load \
   -apply_ndr none
@@ -502,4 +504,4 @@ report_checks -path_delay min -group_path_count 10 -digits 1 >> $reports/4_cts_t
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/4_cts_timing.txt
 report_clock_latency -digits 1 >> $reports/4_cts_timing.txt
 
-save_stage 4_cts
+save_stage 4_2_func

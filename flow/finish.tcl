@@ -18,20 +18,6 @@ check_placement -verbose
 global_connect
 check_supplies
 
-# NET NAMES
-# The clock stage names each of its buffers after its output net. Verilog keeps instances and nets in
-# one name space, so those nets are renamed before the netlist is written.
-set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] ne "NULL"} {
-    $net rename ${name}_net
-    incr renamed
-  }
-}
-puts "nets renamed after their driving instance: $renamed"
-
 # FINAL DATABASE
 # Written before extraction, which drops the router's patches.
 save_stage 6_final
@@ -72,9 +58,13 @@ exec klayout -zz \
 
 # FINAL TIMING
 # Extracted parasitics at both corners, against the constraints as read after the tree.
+# Extraction annotates one corner only, so the SPEF is read back for each.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/6_final.spef
+}
 set ::clock_tree_built 1
 read_constraints constraints/${design}_func.sdc
 set_propagated_clock [all_clocks]

@@ -70,17 +70,19 @@ source $platform/openRoad/make_tracks.tcl
 set_wire_parasitics
 
 # KEEP-OUT
-# The rows are cut back to its edge and it is a hard placement blockage. M1 to M7 are obstructed for
-# routing, and M8 and M9 too, so that the supply mesh stays out. The rail on the top edge feeds the row
-# above, so the M1 and M2 obstructions end half a rail lower, and the top edge lies at least half a rail
-# above 30% of the height.
+# It is a hard placement blockage. M1 to M7 are obstructed for routing, and M8 and M9 too, so that the
+# supply mesh stays out. The rail on the top edge belongs to the rows on its left, so the M1 and M2
+# obstructions end half a rail lower, and the top edge lies at least half a rail above 30% of the height.
+# The rows are cut back to its left edge, and so is the first row above it: that row's lower rail would
+# be fed from its left end only, since the straps stop at the keep-out (10% drop in the first routed run).
 set units [$block getDbUnitsPerMicron]
 set keepout [list [expr {round($keepout_left * $units)}] 0 [expr {round($width * $units)}] [expr {round($keepout_top * $units)}]]
 lassign $keepout keepout_x1 keepout_y1 keepout_x2 keepout_y2
 
+set row_height [expr {round($grid_y * $units)}]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] >= $keepout_y2 || [$box xMax] <= $keepout_x1} continue
+  if {[$box yMin] >= $keepout_y2 + $row_height || [$box xMax] <= $keepout_x1} continue
   set site [$row getSite]
   set sites [expr {($keepout_x1 - [$box xMin]) / [$site getWidth]}]
   set name [$row getName]

@@ -18,6 +18,11 @@ repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
+
+# PORT BUFFERS
+# Every data port gets its own buffer, so that no port drives or loads logic inside the block
+# directly. The scan ports exist only once the chains are stitched.
+buffer_ports -inputs -outputs
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 

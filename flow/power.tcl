@@ -1,7 +1,5 @@
 source flow/setup.tcl
 load_stage 2_3_pins
-set block [ord::get_db_block]
-set units [$block getDbUnitsPerMicron]
 
 # TAPS
 # A tap every 25 um along each row, and end caps at row ends, beside macros and at the keep-out.
@@ -17,14 +15,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # Rails on M1 and M2, the stock M5 and M6 straps, M7 straps for the drop, and the M8 and M9 mesh,
 # whose straps are the block's supply pins. Via cut pitches on V6 and V8 keep the deck's cut spacing.
+# At a 21.6 um mesh the first routed run dropped 3.1% under the capture macros, so the M7 to M9 pitches
+# are halved, which shortens the upper straps' current paths.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -38,30 +38,6 @@ define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macros -halo {
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
-
-# RAILS ALONG THE KEEP-OUT
-# The row above the keep-out shares its lower rail with the rows cut back below it, and pdngen draws a
-# shared rail only as far as the shorter row goes. That rail is drawn on to the core edge on M1 and M2,
-# where it joins the rail on its left.
-set core_right [[$block getCoreArea] xMax]
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  if {[$box xMax] < [[$block getDieArea] xMax] || [$box yMin] > 0} continue
-  set keepout_left [$box xMin]
-  set keepout_top [$box yMax]
-}
-foreach net {VDD VSS} {
-  foreach swire [[$block findNet $net] getSWires] {
-    foreach sbox [$swire getWires] {
-      if {[$sbox isVia] || [[$sbox getTechLayer] getName] ni {M1 M2}} continue
-      if {[$sbox yMin] < $keepout_top && [$sbox yMax] > $keepout_top
-          && [$sbox xMax] <= $keepout_left && [$sbox xMax] > $keepout_left - 100} {
-        odb::dbSBox_create $swire [$sbox getTechLayer] [$sbox xMax] [$sbox yMin] $core_right [$sbox yMax] FOLLOWPIN
-        puts "power: $net rail on [[$sbox getTechLayer] getName] drawn on to the core edge"
-      }
-    }
-  }
-}
 
 # SUPPLY CHECKS
 check_supplies
