@@ -1,9 +1,9 @@
 Runs
 ====
 
-One row for each run that decided something. WNS and TNS are setup at SS with ideal clocks before
-the clock tree, hold is the worst hold slack at SS before the tree, and area is the placed standard-cell
-area reported by the placer. A dash means that the stage was not reached.
+One row for each run that decided something. WNS and TNS are setup at SS at the last stage reached
+(ideal clocks before the tree, extracted wires after routing), hold is the worst hold slack at that
+stage, and area is the standard-cell area. A dash means that the stage was not reached.
 
 .. list-table::
    :header-rows: 1
@@ -80,3 +80,12 @@ area reported by the placer. A dash means that the stage was not reached.
      - -
      - -
      - 16,902
+   * - signoff-first
+     - 7c99c68 on the 52c4822 placement
+     - GDS and a whole sign-off run (FAIL, 23 passed)
+     - +21.5
+     - 0.0
+     - -29.0 (shift, SS)
+     - 0
+     - 0
+     - 12,107
