@@ -9,8 +9,8 @@ Pin orders
 
 The flow places every pin by script (``flow/pins.tcl``) from the orders below. Left and right edges
 are listed top to bottom, top and bottom edges left to right. The coordinates are those of the
-placed database of the one-lane run (runs/2026-12-25-place-one-lane.rst, die 231.552 x 144.720 um)
-and move with the outline until RTL freeze.
+placed database of the frozen RTL (runs: Placement at one lane), on the die of 231.552 x 144.720 um
+that RTL freeze fixed.
 
 .. list-table::
    :header-rows: 1
@@ -73,5 +73,30 @@ Operation
 Hand-off views
 --------------
 
-The hand-off views (GDS, LEF, Liberty at each corner, netlist, SPEF and SDC for both modes) are not
-built yet, since the design is not routed.
+``make views`` writes the views from the final database into ``build/dpd_tx/views/``, one OpenROAD
+session for each view and one for each corner and mode of the timing models.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``dpd_tx.gds``
+     - the layout, with the SRAM cells left empty as the platform ships them
+   * - ``dpd_tx.lef``
+     - abstract with the signal pins on M4 and M5 and the supply pins on the M9 straps; every layer
+       is obstructed over the outline except the keep-out
+   * - ``dpd_tx.v``, ``dpd_tx_power.v``
+     - the routed netlist, without and with supply connections
+   * - ``dpd_tx.spef``
+     - extracted wires; the platform has one set of extraction rules, so it serves every corner
+   * - ``dpd_tx_func.sdc``, ``dpd_tx_shift.sdc``
+     - the constraints of each mode as the sign-off reads them, with propagated clocks
+   * - ``dpd_tx_MODE_CORNER.lib``
+     - timing models for SS, TT and FF in each mode
+
+The timing models are written one corner a session, because with several corners loaded the fast
+model takes the slow clock-to-output and hides hold at the top. They are written from the
+constraints without the port driving cell, so the ports see an ideal edge and the chip adds its own
+driver. The keep-out is left out of the abstract's obstructions, because the chip places the
+serializer PLL's loop filter and regulator there.

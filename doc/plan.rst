@@ -231,11 +231,12 @@ plus 4,675 um² of macros, over the core area less the keep-out. The flow comput
 from the synthesised netlist (``flow/floorplan.tcl``), taking the smallest whole number of rows
 whose outline stays at or below 52%, with the core inset by 2.16 um on every side.
 
-For the one-lane netlist (runs/2026-12-25-place-one-lane.rst) the scan-inserted cells take
-10,663 um². The die is 231.552 x 144.720 um (33,510 um²), the core 227.232 x 140.400 um, and the
-keep-out spans x from 173.664 um to the die edge and y from 0 to 43.470 um, which leaves 29,601 um²
-of core outside it. That gives 51.81% starting utilisation. The outline is fixed at RTL freeze,
-which has not been declared yet.
+The RTL is frozen at e6ad7fb (one adaptation lane), and the outline below is fixed with it. In the
+frozen netlist the scan-inserted cells take 10,663 um² (runs: Placement at one lane). The die is
+231.552 x 144.720 um (33,510 um²), the core 227.232 x 140.400 um, and the keep-out spans x from
+173.664 um to the die edge and y from 0 to 43.470 um, which leaves 29,601 um² of core outside it.
+That gives 51.81% starting utilisation. A later RTL change needs a reason from a report, a review
+or a failing test, and moves the outline only through this computation.
 
 The regions follow the data flow. The gain tables sit in the top-left between the predistorter
 and the adaptation, in facing pairs across channels that hold the table-port logic. The capture
@@ -247,6 +248,52 @@ pins. The ring node sits at the right edge above the keep-out. The macros are pl
 never rotated, since all their pins lie on one long edge.
 
 The pin orders facing the serializer and the deframer are written in Integration.
+
+Power grid
+==========
+
+The grid (``flow/power.tcl``) runs from the cells' M1 and M2 rails up to an M8 and M9 mesh whose
+M9 straps are the block's supply pins, so the chip feeds it from above at every strap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch of each net (um)
+   * - M1, M2
+     - rails on every row
+     - 0.018
+     - 0.54
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+   * - M7
+     - vertical
+     - 0.544
+     - 5.4
+   * - M8
+     - horizontal
+     - 1.6
+     - 10.8
+   * - M9
+     - vertical
+     - 1.6
+     - 10.8
+
+The SRAMs' M4 supply pins join the M5 straps that cross them. Taps stand every 25 um along each
+row. Vias between M6 and M7 and between M8 and M9 have wider cut pitches (0.078 and 0.114 um) to
+meet the cut spacing rules. No strap enters the keep-out. The first row above the keep-out is cut
+back to the keep-out's left edge like the rows beside it, because the straps stop at the keep-out
+and that row's lower rail would be fed from one end only. In the first routed run (runs:
+First routed design and whole sign-off run) that rail dropped 10.3%, and the worst point
+elsewhere, under the capture macros, 3.09% with the M7 to M9 pitches at twice the values above.
 
 Scan
 ====

@@ -43,6 +43,48 @@ switch $view {
     # the chip routes nothing across it and meets the pins at the edge.
     read_db $database
     write_abstract_lef -bloat_occupied_layers $views/$design.lef.tmp
+
+    # The keep-out is cut out of every obstruction, since the chip places the serializer PLL's loop
+    # filter and regulator there.
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set keepout ""
+    foreach blockage [$block getBlockages] {
+      set box [$blockage getBBox]
+      if {![$blockage isSoft] && [$box xMax] == [$die xMax] && [$box yMin] == [$die yMin]} {
+        set keepout $box
+      }
+    }
+    if {$keepout eq ""} {
+      error "views: no keep-out blockage on the die's bottom-right corner"
+    }
+    set width [expr {[$die xMax] / double($units)}]
+    set height [expr {[$die yMax] / double($units)}]
+    set keepout_left [expr {[$keepout xMin] / double($units)}]
+    set keepout_top [expr {[$keepout yMax] / double($units)}]
+    set file [open $views/$design.lef.tmp]
+    set lines [split [read $file] "\n"]
+    close $file
+    set cut 0
+    set abstract {}
+    foreach line $lines {
+      if {[regexp {^(\s*)RECT\s+0\s+0\s+(\S+)\s+(\S+)\s*;$} $line -> indent x y]
+          && abs($x - $width) < 1e-3 && abs($y - $height) < 1e-3} {
+        lappend abstract "${indent}RECT  0 $keepout_top $width $height ;"
+        lappend abstract "${indent}RECT  0 0 $keepout_left $keepout_top ;"
+        incr cut
+      } else {
+        lappend abstract $line
+      }
+    }
+    if {!$cut} {
+      error "views: no whole-die obstruction found to cut the keep-out from"
+    }
+    set file [open $views/$design.lef.tmp w]
+    puts -nonewline $file [join $abstract "\n"]
+    close $file
+    puts "views: keep-out cut from $cut obstructions"
     publish $views/$design.lef
   }
 
