@@ -13,7 +13,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 SDC := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
 SETUP := flow/setup.tcl
 
-.PHONY: all synth floorplan place cts route eco finish clock-report test-clock check check-fails picture views area-report test-area scan-shift test-scan reset-x test-reset-x ci clean FORCE
+.PHONY: all synth floorplan place cts route eco finish clock-report test-clock check check-fails picture views area-report test-area rxslot-power test-rxslot-power scan-shift test-scan reset-x test-reset-x signoff ci clean FORCE
 all: place
 
 # INPUT STAMPS
@@ -198,6 +198,15 @@ area-report: $(AREA_DATABASE)
 test-area: $(BUILD)/3_place.odb
 	tests/cases/slvt_over_limit/run.sh $(BUILD)/3_place.odb
 
+# RECEIVE-SLOT POWER
+# Standard-cell power at SS over the receive slot of the rxslot run against full load in the workload
+# run, from gate-level activity on the final netlist.
+rxslot-power: $(BUILD)/6_final.gds
+	scripts/rxslot_power.sh $(BUILD)/6_final.v $(BUILD)/6_final.odb $(BUILD)/6_final.spef
+
+test-rxslot-power: $(BUILD)/6_final.gds
+	tests/cases/rxslot_power_full_load/run.sh $(BUILD)/6_final.v $(BUILD)/6_final.odb $(BUILD)/6_final.spef
+
 # SCAN SHIFT
 # A pattern through every chain of the final netlist, and the same check on a netlist with broken chains.
 NETLIST ?= $(BUILD)/6_final.v
@@ -215,6 +224,12 @@ reset-x:
 
 test-reset-x:
 	tests/cases/reset_x_unreset_output/run.sh
+
+# SIGN-OFF
+# The flow to GDS, the sign-off command and the project's own checks and views. It takes about two
+# hours and runs outside CI.
+signoff:
+	bash scripts/signoff.sh
 
 # CI
 # The test command: the function checks under signoff, the unit tests and the flow to placement.

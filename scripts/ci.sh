@@ -41,6 +41,8 @@ step flow_place make place
 step signoff_early signoff run signoff/dpd_tx.toml --early build/dpd_tx/3_place.odb --out build/signoff/ci_early
 step floorplan_check make check
 step floorplan_check_fails make check-fails
+step area_report make area-report AREA_DATABASE=build/dpd_tx/3_place.odb
+step area_report_fails make test-area
 
 # SUMMARY
 if ((failed)); then
