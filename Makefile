@@ -13,7 +13,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 SDC := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
 SETUP := flow/setup.tcl
 
-.PHONY: all synth floorplan place cts route eco finish clock-report test-clock check check-fails picture views area-report test-area rxslot-power test-rxslot-power scan-shift test-scan reset-x test-reset-x signoff ci clean FORCE
+.PHONY: all synth floorplan place cts route eco finish clock-report test-clock check check-fails picture picture-final views area-report test-area rxslot-power test-rxslot-power scan-shift test-scan reset-x test-reset-x signoff ci clean FORCE
 all: place
 
 # INPUT STAMPS
@@ -147,6 +147,10 @@ check-fails: $(BUILD)/3_place.odb
 picture: $(BUILD)/3_place.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(BUILD)/3_place.odb PICTURE_PNG=doc/layout_place.png \
 	  openroad -no_init -exit scripts/layout_picture.tcl > $(LOGS)/picture.log 2>&1
+
+picture-final: $(BUILD)/6_final.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(BUILD)/6_final.odb PICTURE_PNG=doc/layout_final.png PICTURE_ROUTING=1 \
+	  openroad -no_init -exit scripts/layout_picture.tcl > $(LOGS)/picture_final.log 2>&1
 
 # HAND-OFF VIEWS
 # One OpenROAD session a view, and one a corner and mode for the timing models, so that no model

@@ -12,6 +12,15 @@ gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 
+# ROUTING VIEW
+# The routed picture shows the signal wires and the supply straps under the coloured flops.
+if {[info exists ::env(PICTURE_ROUTING)]} {
+  gui::set_display_controls "Shape Types/Routing/*" visible true
+  gui::set_display_controls "Shape Types/Special Routing/*" visible true
+  gui::set_display_controls "Nets/*" visible true
+  gui::set_display_controls "Instances/Physical/*" visible false
+}
+
 # UNITS BY COLOUR
 # Flops keep their unit's prefix in the flat netlist, so they show where each unit was placed.
 set group 0
