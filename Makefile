@@ -79,6 +79,8 @@ $(STAMPS)/route.md5: $(SETUP) flow/corners.tcl flow/route.tcl FORCE
 	$(stamp)
 $(STAMPS)/extract.md5: $(SETUP) flow/corners.tcl flow/extract.tcl FORCE
 	$(stamp)
+$(STAMPS)/eco_shift.md5: $(SETUP) flow/corners.tcl flow/eco_shift.tcl $(SDC) FORCE
+	$(stamp)
 $(STAMPS)/eco.md5: $(SETUP) flow/corners.tcl flow/eco.tcl $(SDC) FORCE
 	$(stamp)
 $(STAMPS)/finish.md5: $(SETUP) flow/corners.tcl flow/finish.tcl FORCE
@@ -103,16 +105,20 @@ $(BUILD)/5_route.odb: $(BUILD)/4_cts.odb $(STAMPS)/route.md5
 	openroad -no_init -exit -threads 8 flow/route.tcl > $(LOGS)/5_route.log 2>&1 || (tail -20 $(LOGS)/5_route.log; exit 1)
 
 # TIMING ECO
-# Extracted wires of the routed design, then a repair round whose touched nets are routed again.
+# Extracted wires of the routed design, hold repair under the shift constraints, then clock leaf
+# sizing and repair under the functional ones, whose touched nets are routed again.
 eco: $(BUILD)/5_eco.odb
 
 $(BUILD)/5_route.spef: $(BUILD)/5_route.odb $(STAMPS)/extract.md5
 	@mkdir -p $(LOGS)
 	STAGE=5_route openroad -no_init -exit flow/extract.tcl > $(LOGS)/5_2_extract.log 2>&1 || (tail -20 $(LOGS)/5_2_extract.log; exit 1)
 
-$(BUILD)/5_eco.odb: $(BUILD)/5_route.odb $(BUILD)/5_route.spef $(STAMPS)/eco.md5
+$(BUILD)/5_eco_shift.odb: $(BUILD)/5_route.odb $(BUILD)/5_route.spef $(STAMPS)/eco_shift.md5
+	$(call openroad_stage,eco_shift,5_3_eco_shift)
+
+$(BUILD)/5_eco.odb: $(BUILD)/5_eco_shift.odb $(BUILD)/5_route.spef $(STAMPS)/eco.md5
 	@mkdir -p $(LOGS)
-	openroad -no_init -exit -threads 8 flow/eco.tcl > $(LOGS)/5_3_eco.log 2>&1 || (tail -20 $(LOGS)/5_3_eco.log; exit 1)
+	openroad -no_init -exit -threads 8 flow/eco.tcl > $(LOGS)/5_4_eco.log 2>&1 || (tail -20 $(LOGS)/5_4_eco.log; exit 1)
 
 # FINISH
 finish: $(BUILD)/6_final.gds

@@ -6,8 +6,9 @@ file mkdir $reports
 
 # ROUTED DATABASE
 # Timing comes from the routing stage's extraction, read at both corners. Extracting here would drop
-# the router's patches from the database that this stage saves.
-read_db $build/5_route.odb
+# the router's patches from the database that this stage saves. The shift-mode repair has already
+# changed some cells, whose nets have stale wires until this stage routes them again.
+read_db $build/5_eco_shift.odb
 read_corner_libraries {slow SS fast FF}
 set_dont_use $dont_use
 set_wire_parasitics
@@ -33,19 +34,51 @@ proc report_timing_to {file} {
 }
 report_timing_to $reports/5_3_eco_before.txt
 
+proc master {name} {
+  set found [[ord::get_db] findMaster $name]
+  if {$found eq "NULL"} {
+    error "no cell $name"
+  }
+  return $found
+}
+
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+set file [open $build/5_eco_shift.touched]
+set shift_touched [lsearch -all -inline -not [split [read $file] "\n"] ""]
+close $file
+
+# CLOCK LEAF SLEW
+# Sign-off holds clock pins to 60 ps at the typical corner, which the first routed runs met at about
+# 69 ps at SS. A leaf buffer whose clock pins see more than 62 ps at SS takes the next larger size.
+set leaf_sizes {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_pin_slew_limit 62.0
+set slow_leaves {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] <= $clock_pin_slew_limit} continue
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  set leaf [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  dict set slow_leaves [$leaf getName] $leaf
+}
+foreach leaf [dict values $slow_leaves] {
+  set size [lsearch $leaf_sizes [[$leaf getMaster] getName]]
+  if {$size < 0 || $size == [llength $leaf_sizes] - 1} {
+    error "eco: clock pins of [$leaf getName] ([[$leaf getMaster] getName]) too slow, and no larger leaf size"
+  }
+  $leaf swapMaster [master [lindex $leaf_sizes [expr {$size + 1}]]]
+  puts "eco: clock leaf [$leaf getName] now [[$leaf getMaster] getName]"
+}
+
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "routed: worst setup %.1f ps, worst hold %.1f ps" $setup $hold]
 
 # ECO ROUND
 # Cells that repair resizes, adds or moves lose their wires, and only their nets are routed again.
-if {$setup < 0 || $hold < 0} {
-  set block [ord::get_db_block]
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-  }
-
+if {$setup < 0 || $hold < 0 || [dict size $slow_leaves] || [llength $shift_touched]} {
   global_route -start_incremental
   repair_design
   if {$setup < 0} {
@@ -58,7 +91,8 @@ if {$setup < 0 || $hold < 0} {
   set touched {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]
+        && $name ni $shift_touched} {
       continue
     }
     foreach iterm [$inst getITerms] {
@@ -86,6 +120,10 @@ if {$setup < 0 || $hold < 0} {
 
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/5_eco.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/5_eco.spef
+  }
   report_timing_to $reports/5_3_eco_after.txt
 } else {
   save_stage 5_eco
