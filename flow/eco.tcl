@@ -52,10 +52,13 @@ set shift_touched [lsearch -all -inline -not [split [read $file] "\n"] ""]
 close $file
 
 # CLOCK LEAF SLEW
-# Sign-off holds clock pins to 60 ps at the typical corner, which the first routed runs met at about
-# 69 ps at SS. A leaf buffer whose clock pins see more than 62 ps at SS takes the next larger size.
+# Sign-off holds clock pins to 60 ps at the typical corner. On the routed leaves that was 64 to 71 ps
+# at SS, so a leaf whose clock pins see more than 58 ps at SS is split. A second buffer, fed from the
+# same branch, takes the half of the sinks beyond the median along the longer side of their spread,
+# and both halves get the next larger size. Sizing alone left a clk_ring leaf with 30 sinks across
+# 72 um at 63 ps.
 set leaf_sizes {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
-set clock_pin_slew_limit 62.0
+set clock_pin_slew_limit 58.0
 set slow_leaves {}
 foreach pin [all_registers -clock_pins] {
   if {[get_property $pin slew_max] <= $clock_pin_slew_limit} continue
@@ -68,8 +71,44 @@ foreach leaf [dict values $slow_leaves] {
   if {$size < 0 || $size == [llength $leaf_sizes] - 1} {
     error "eco: clock pins of [$leaf getName] ([[$leaf getMaster] getName]) too slow, and no larger leaf size"
   }
-  $leaf swapMaster [master [lindex $leaf_sizes [expr {$size + 1}]]]
-  puts "eco: clock leaf [$leaf getName] now [[$leaf getMaster] getName]"
+  set cell [master [lindex $leaf_sizes [expr {$size + 1}]]]
+
+  set sinks {}
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] valid x y
+    lappend sinks [list $x $y $iterm]
+  }
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set ys [lmap sink $sinks {lindex $sink 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sinks [lsort -integer -index $axis $sinks]
+  set far [lrange $sinks [expr {[llength $sinks] / 2}] end]
+
+  set name [$leaf getName]_split
+  set split [odb::dbInst_create $block $cell $name]
+  set split_net [odb::dbNet_create $block ${name}_net]
+  $split_net setSigType CLOCK
+  [$split findITerm A] connect [[$leaf findITerm A] getNet]
+  [$split findITerm Y] connect $split_net
+  set sum_x 0
+  set sum_y 0
+  foreach sink $far {
+    lassign $sink x y iterm
+    $iterm disconnect
+    $iterm connect $split_net
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $split setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $split setPlacementStatus PLACED
+  $leaf swapMaster $cell
+  puts "eco: clock leaf [$leaf getName] split, [llength $far] of [llength $sinks] sinks to $name, both [$cell getName]"
+}
+detailed_placement
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/5_route.spef
 }
 
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
