@@ -83,8 +83,9 @@ Trees and balance
 
 The tree builder runs on the five gated nets, the gated ``clk_obs`` net and ``clk_ring`` only, with
 BUFx4, BUFx8 and BUFx12f, clusters of up to 30 sinks within 50 um and no dummy loads. The timing ECO
-stage gives a leaf buffer the next larger size where its clock pins see more than 62 ps at SS, which
-keeps them within the 60 ps that sign-off allows at the typical corner. The 18 SRAM
+stage splits a leaf whose clock pins see more than 58 ps at SS: a second buffer takes the far half of
+its sinks and both take the next larger size, which keeps the pins within the 60 ps that sign-off
+allows at the typical corner. The tree builder left some clusters of 30 sinks over 70 to 80 um. The 18 SRAM
 clock pins are taken off their nets before it runs. Afterwards each pin gets a buffer of its own,
 of the leaf buffer's size and fed from the leaf buffer's branch, beside the leaf buffer nearest to
 the pin. The macro so sees the delay of the leaf level without loading a leaf.

@@ -66,51 +66,6 @@ foreach pin [all_registers -clock_pins] {
   set leaf [sta::sta_to_db_inst [get_cells -of_objects $driver]]
   dict set slow_leaves [$leaf getName] $leaf
 }
-foreach leaf [dict values $slow_leaves] {
-  set size [lsearch $leaf_sizes [[$leaf getMaster] getName]]
-  if {$size < 0 || $size == [llength $leaf_sizes] - 1} {
-    error "eco: clock pins of [$leaf getName] ([[$leaf getMaster] getName]) too slow, and no larger leaf size"
-  }
-  set cell [master [lindex $leaf_sizes [expr {$size + 1}]]]
-
-  set sinks {}
-  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    lassign [$iterm getAvgXY] valid x y
-    lappend sinks [list $x $y $iterm]
-  }
-  set xs [lmap sink $sinks {lindex $sink 0}]
-  set ys [lmap sink $sinks {lindex $sink 1}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-  set sinks [lsort -integer -index $axis $sinks]
-  set far [lrange $sinks [expr {[llength $sinks] / 2}] end]
-
-  set name [$leaf getName]_split
-  set split [odb::dbInst_create $block $cell $name]
-  set split_net [odb::dbNet_create $block ${name}_net]
-  $split_net setSigType CLOCK
-  [$split findITerm A] connect [[$leaf findITerm A] getNet]
-  [$split findITerm Y] connect $split_net
-  set sum_x 0
-  set sum_y 0
-  foreach sink $far {
-    lassign $sink x y iterm
-    $iterm disconnect
-    $iterm connect $split_net
-    incr sum_x $x
-    incr sum_y $y
-  }
-  $split setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-  $split setPlacementStatus PLACED
-  $leaf swapMaster $cell
-  puts "eco: clock leaf [$leaf getName] split, [llength $far] of [llength $sinks] sinks to $name, both [$cell getName]"
-}
-detailed_placement
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/5_route.spef
-}
-
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "routed: worst setup %.1f ps, worst hold %.1f ps" $setup $hold]
@@ -119,6 +74,55 @@ puts [format "routed: worst setup %.1f ps, worst hold %.1f ps" $setup $hold]
 # Cells that repair resizes, adds or moves lose their wires, and only their nets are routed again.
 if {$setup < 0 || $hold < 0 || [dict size $slow_leaves] || [llength $shift_touched]} {
   global_route -start_incremental
+
+  # The new leaf nets are made inside the incremental window and typed CLOCK only after detailed
+  # routing: made before it, as clock nets, they were left without wires.
+  set split_nets {}
+  foreach leaf [dict values $slow_leaves] {
+    set size [lsearch $leaf_sizes [[$leaf getMaster] getName]]
+    if {$size < 0 || $size == [llength $leaf_sizes] - 1} {
+      error "eco: clock pins of [$leaf getName] ([[$leaf getMaster] getName]) too slow, and no larger leaf size"
+    }
+    set cell [master [lindex $leaf_sizes [expr {$size + 1}]]]
+
+    set sinks {}
+    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [$iterm getAvgXY] valid x y
+      lappend sinks [list $x $y $iterm]
+    }
+    set xs [lmap sink $sinks {lindex $sink 0}]
+    set ys [lmap sink $sinks {lindex $sink 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sinks [lsort -integer -index $axis $sinks]
+    set far [lrange $sinks [expr {[llength $sinks] / 2}] end]
+
+    set name [$leaf getName]_split
+    set split [odb::dbInst_create $block $cell $name]
+    set split_net [odb::dbNet_create $block ${name}_net]
+    lappend split_nets $split_net
+    [$split findITerm A] connect [[$leaf findITerm A] getNet]
+    [$split findITerm Y] connect $split_net
+    set sum_x 0
+    set sum_y 0
+    foreach sink $far {
+      lassign $sink x y iterm
+      $iterm disconnect
+      $iterm connect $split_net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $split setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $split setPlacementStatus PLACED
+    $leaf swapMaster $cell
+    puts "eco: clock leaf [$leaf getName] split, [llength $far] of [llength $sinks] sinks to $name, both [$cell getName]"
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/5_route.spef
+  }
+
   repair_design
   if {$setup < 0} {
     repair_timing -setup -setup_margin 5
@@ -153,6 +157,20 @@ if {$setup < 0 || $hold < 0 || [dict size $slow_leaves] || [llength $shift_touch
   detailed_route -output_drc $reports/5_3_eco_drc.rpt \
     -droute_end_iter 64 \
     -verbose 1
+  foreach net $split_nets {
+    $net setSigType CLOCK
+  }
+
+  # Every net with more than one pin must have wires now.
+  set open {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend open [$net getName]
+    }
+  }
+  if {[llength $open]} {
+    error "eco: [llength $open] nets left without wires: [lrange $open 0 9]"
+  }
   global_connect
   check_supplies
   save_stage 5_eco
