@@ -102,10 +102,10 @@ of the gated branch.
 Measured arrivals
 -----------------
 
-We measured the database after the tree and its timing repair with our clock report, at the slow
-and the fast corner, from placement estimates of the wires. The figures are late rising arrivals
-from the port, with the 5% derate of the constraints. Both modes gave the same figures, since the
-gates are open in either.
+We measured the final routed database with our clock report (``make clock-report``), one session
+for each corner and mode, on the extracted wires read back from the SPEF (runs: Final sign-off
+run). The figures are late rising arrivals from the port, with the 5% derate of the constraints.
+Both modes gave the same figures, since the gates are open in either.
 
 .. list-table:: Gate output arrivals (ps)
    :header-rows: 1
@@ -114,23 +114,23 @@ gates are open in either.
      - SS
      - FF
    * - ``u_gate_tbl``
-     - 144.3
-     - 97.3
+     - 128.4
+     - 86.5
    * - ``u_gate_mod``
-     - 144.3
-     - 97.2
+     - 124.8
+     - 84.9
    * - ``u_gate_cap``
-     - 145.3
-     - 103.9
+     - 130.0
+     - 94.5
    * - ``u_gate_adp``
-     - 139.9
-     - 94.7
+     - 123.9
+     - 82.9
    * - ``u_gate_ctl``
-     - 143.5
-     - 98.3
+     - 124.2
+     - 84.9
    * - spread of the five
-     - 5.3
-     - 9.2
+     - 6.1
+     - 11.6
 
 .. list-table:: Clock pins below each gate (ps)
    :header-rows: 1
@@ -143,52 +143,52 @@ gates are open in either.
      - FF latest
    * - tbl
      - 1,637
-     - 273.8
-     - 324.4
-     - 176.5
-     - 219.8
+     - 253.4
+     - 289.7
+     - 162.1
+     - 197.8
    * - mod
      - 6,402
-     - 266.3
-     - 297.3
-     - 176.9
-     - 200.6
+     - 242.6
+     - 270.1
+     - 161.6
+     - 182.8
    * - cap
      - 294
-     - 270.0
-     - 303.9
-     - 180.9
-     - 210.0
+     - 262.0
+     - 285.6
+     - 179.1
+     - 194.3
    * - adp
      - 3,135
-     - 262.2
-     - 305.3
-     - 171.4
-     - 210.8
+     - 235.6
+     - 267.2
+     - 156.8
+     - 178.4
    * - ctl
      - 287
-     - 287.9
-     - 315.9
-     - 186.8
-     - 209.4
+     - 270.2
+     - 294.1
+     - 176.5
+     - 192.5
    * - controller leg's enable flop
      - 1
-     - 278.2
-     - 278.2
-     - 178.9
-     - 178.9
+     - 264.4
+     - 264.4
+     - 167.9
+     - 167.9
    * - ``clk_obs`` gated
      - 100
-     - 123.6
-     - 156.7
-     - 77.9
-     - 110.2
+     - 118.4
+     - 142.8
+     - 75.7
+     - 98.9
    * - ``clk_obs`` ungated
      - 4
-     - 189.8
-     - 193.6
-     - 115.3
-     - 119.2
+     - 67.5
+     - 69.4
+     - 42.4
+     - 44.4
 
 .. list-table:: Against the targets
    :header-rows: 1
@@ -199,27 +199,28 @@ gates are open in either.
      - FF
    * - regional gate output spread
      - 25 ps
-     - 5.3
-     - 9.2
+     - 6.1
+     - 11.6
    * - ``clk_core`` insertion, every flop and macro pin
      - 350 ps
-     - 324.4
-     - 219.8
+     - 294.1
+     - 197.8
    * - ``clk_core`` skew, gated and ungated
      - 80 ps
-     - 62.1
-     - 48.3
+     - 58.5
+     - 41.1
    * - ``clk_obs`` insertion
      - 350 ps
-     - 193.6
-     - 119.2
+     - 142.8
+     - 98.9
    * - ``clk_obs`` skew
      - 80 ps
-     - 70.0
-     - 41.3
+     - 75.3
+     - 56.5
 
-These figures rest on estimated wires and on the typical-only SRAM views, so they are estimates
-until the report runs on the routed and extracted layout. The ungated ``clk_obs`` branch is
-padded past the mean of the gated branch, because the pads stand at one point until legalisation
-spreads them out. The steepest clock slew is 160 ps at SS, at the input of the ``clk_ring`` root
-buffer, which the port drives over about 110 um. The constraints set no clock slew limit.
+The SRAM views are typical-only, so the figures at the macro clock pins are estimates. The ungated
+``clk_obs`` branch arrives about 50 ps before the gated one on the routed wires, where the
+placement estimates had it padded up to the gated branch's mean, which leaves 4.7 ps of the skew
+target at SS. The steepest clock slew is 192.5 ps at SS, at the input of the ``clk_ring`` root
+buffer, which the port drives over about 110 um. The constraints set no clock slew limit, and
+sign-off's limit at the register clock pins is met (Final sign-off run).

@@ -89,3 +89,21 @@ stage, and area is the standard-cell area. A dash means that the stage was not r
      - 0
      - 0
      - 12,107
+   * - signoff-second
+     - 22d7e5f
+     - GDS and a whole sign-off run (FAIL, 26 passed)
+     - +22.9
+     - 0.0
+     - -4.2 (shift, FF)
+     - 0
+     - 0
+     - 12,061
+   * - signoff-final
+     - c6c8cdc (ECO on the 22d7e5f route)
+     - GDS, ECO and a whole sign-off run (PASS, 28 passed)
+     - +23.0
+     - 0.0
+     - +5.4 (FF)
+     - 0
+     - 0
+     - 12,066
