@@ -82,6 +82,11 @@ The project's own checks on this database:
    * - ``make views``
      - GDS, LEF, both netlists, SPEF, both SDC files and six Liberty models written
 
+Each own check's failing case also ran on this database and failed as it must: ``make test-clock``
+(5 targets missed with a moved tap), ``make test-scan`` (12 of 16 chains pass with four broken),
+``make test-rxslot-power`` (100% with the full-load window), ``make test-area`` (40% SLVT) and
+``make test-reset-x``.
+
 What went unchecked
 -------------------
 
