@@ -84,3 +84,9 @@ min = 8
 figure = "adapt_lane_cycles"
 value = "bench_adapt_cycles * bench_adapt_lanes"
 max = 6500
+
+# OUTLINE
+# fixed at RTL freeze: 231.552 x 144.720 um, 1.6:1, 52% starting utilisation
+[[goal]]
+figure = "die_area_um2"
+max = 33511
