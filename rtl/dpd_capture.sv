@@ -136,6 +136,7 @@ module dpd_capture
   logic [CAP_MACROS-1:0]    fb_read_enable;
   logic [6:0]               fb_read_addr;
   logic [CAP_MACROS*64-1:0] fb_rdata;
+  logic [CAP_MACROS-1:0]    fb_write_select;
 
   dpd_capture_port u_fb_port (
     .clk          (clk),
@@ -154,10 +155,12 @@ module dpd_capture
     .rdata        (fb_adp_rdata)
   );
 
+  assign fb_write_select = fb_write_enable ? CAP_MACROS'(1) << fb_write_addr[CAP_AW-1:7] : '0;
+
   for (genvar m = 0; m < CAP_MACROS; m++) begin : g_fb_ram
     dpd_fb_ram u_ram (
       .write_clk     (clk_obs),
-      .write_enable  (fb_write_enable && fb_write_addr[CAP_AW-1:7] == m),
+      .write_enable  (fb_write_select[m]),
       .write_address (fb_write_addr[6:0]),
       .write_data    (fb_write_data),
       .read_clk      (clk),

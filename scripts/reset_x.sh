@@ -28,7 +28,7 @@ bench=$root/tests/resetx/dpd_reset_x_tb.sv
 for tool in iverilog vvp timeout; do
   command -v $tool > /dev/null || fail "$tool not found"
 done
-for file in "$cell_models" "$bench" "$rtl/dpd_tx_pkg.sv" "$rtl/dpd_tx.sv" "$rtl/dpd_capture.sv"; do
+for file in "$cell_models" "$bench" "$rtl/dpd_tx_pkg.sv" "$rtl/dpd_tx.sv"; do
   [ -f "$file" ] || fail "missing $file"
 done
 macro_models=("$rtl"/sim/*.sv)
@@ -37,20 +37,10 @@ macro_models=("$rtl"/sim/*.sv)
 mkdir -p "$out"
 rm -f "$out/dpd_reset_x.vvp" "$out/compile.log" "$out/sim.log"
 
-# ICARUS COPY OF THE CAPTURE
-# Icarus 13 rejects the genvar part-select on read_data in g_fb_ram once the write_enable
-# connection above it has compared against the same genvar. The copy casts that genvar to int,
-# which leaves the comparison as it was.
-sed "s/\(fb_write_addr\[CAP_AW-1:7\] == \)m)/\1int'(m))/" "$rtl/dpd_capture.sv" > "$out/dpd_capture.sv"
-if ! cmp -s "$rtl/dpd_capture.sv" "$out/dpd_capture.sv"; then
-  echo "reset-x note: dpd_capture.sv compiled from a copy with int'(m) in the g_fb_ram write enable"
-fi
-
 sources=("$rtl/dpd_tx_pkg.sv" "$bench")
 for file in "$rtl"/dpd_*.sv; do
   case $(basename "$file") in
     dpd_tx_pkg.sv) ;;
-    dpd_capture.sv) sources+=("$out/dpd_capture.sv") ;;
     *) sources+=("$file") ;;
   esac
 done
