@@ -173,3 +173,125 @@ def slot_timing(guard=GUARD, drain_cycles=DRAIN_CYCLES):
         "ser_idle_rise": guard + drain_cycles,
         "gates_closed": guard + drain_cycles + 1,
     }
+
+
+STEP_IDLE = 0
+STEP_CAPTURE = 1
+STEP_PASS = 2
+STEP_READY = 3
+
+
+class AdaptControl:
+    """Registers of dpd_adapt_control: init, refresh, capture, pass and swap steps.
+
+    Clearing adapt_enable ends the step. A capture, complete or not, and a pass not yet
+    requested are discarded. A pass already requested runs to its acknowledge and its result
+    is counted, but its update is never swapped in, and neither is an update waiting in READY.
+    An open swap or refresh exchange completes. The next step starts only once the capture
+    and refresh exchanges of the old one have closed.
+    """
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.step_state = STEP_IDLE
+        self.init_req = 1
+        self.init_done = 0
+        self.init_finished = 0
+        self.capture_done = 0
+        self.refresh_done = 0
+        self.pass_dropped = 0
+        self.refresh_req = 0
+        self.pass_req = 0
+        self.swap_req = 0
+        self.pass_count = 0
+        self.swap_count = 0
+
+    def outputs(self, adapt_enable):
+        step = self.step_state
+        return {
+            "init_req": self.init_req,
+            "init_done": self.init_done,
+            "swap_req": self.swap_req,
+            "refresh_req": self.refresh_req,
+            "pass_req": self.pass_req,
+            "capture_wanted": int(step == STEP_CAPTURE and not self.capture_done and adapt_enable),
+            "update_ready": int(step == STEP_READY),
+            "pass_count": self.pass_count,
+            "swap_count": self.swap_count,
+        }
+
+    def step(self, inputs, rst_n=1):
+        """Advance one edge. inputs holds adapt_enable, slot_strobe, table_claim, init_ack,
+        swap_ack, refresh_ack, pass_ack, capture_running, capture_idle and capture_complete."""
+        if not rst_n:
+            self.reset()
+            return
+        enable = inputs["adapt_enable"]
+        claim = inputs["table_claim"]
+        refresh_ack = inputs["refresh_ack"]
+        pass_ack = inputs["pass_ack"]
+        swap_ack = inputs["swap_ack"]
+        step = self.step_state
+
+        sequence_start = (step == STEP_IDLE and enable and self.init_done and inputs["capture_idle"]
+                          and not self.refresh_req and not refresh_ack)
+        sequence_stop = step == STEP_CAPTURE and not enable
+        refresh_start = (step == STEP_CAPTURE and (inputs["capture_running"] or self.capture_done)
+                         and not self.refresh_done and not self.refresh_req and not refresh_ack and not claim)
+        pass_start = (step == STEP_CAPTURE and self.capture_done and self.refresh_done and inputs["capture_idle"]
+                      and enable and not pass_ack and not claim)
+        pass_finish = step == STEP_PASS and pass_ack
+        swap_start = step == STEP_READY and inputs["slot_strobe"] and enable and not self.swap_req and not swap_ack
+        swap_finish = step == STEP_READY and self.swap_req and swap_ack
+        update_drop = step == STEP_READY and not enable and not self.swap_req
+
+        # init exchange
+        if self.init_done and not inputs["init_ack"]:
+            self.init_finished = 1
+        if self.init_req and inputs["init_ack"]:
+            self.init_req = 0
+            self.init_done = 1
+
+        # step
+        if step == STEP_IDLE and sequence_start:
+            self.step_state = STEP_CAPTURE
+        elif step == STEP_CAPTURE and sequence_stop:
+            self.step_state = STEP_IDLE
+        elif step == STEP_CAPTURE and pass_start:
+            self.step_state = STEP_PASS
+        elif pass_finish:
+            self.step_state = STEP_IDLE if (self.pass_dropped or not enable) else STEP_READY
+        elif swap_finish or update_drop:
+            self.step_state = STEP_IDLE
+
+        # progress flags
+        if sequence_start:
+            self.capture_done = 0
+            self.refresh_done = 0
+        else:
+            if inputs["capture_complete"]:
+                self.capture_done = 1
+            if self.refresh_req and refresh_ack:
+                self.refresh_done = 1
+        if step != STEP_PASS:
+            self.pass_dropped = 0
+        elif not enable:
+            self.pass_dropped = 1
+
+        # requests
+        if self.refresh_req and refresh_ack:
+            self.refresh_req = 0
+        elif refresh_start:
+            self.refresh_req = 1
+        if pass_finish:
+            self.pass_req = 0
+            self.pass_count = (self.pass_count + 1) & 0xFFFF
+        elif pass_start:
+            self.pass_req = 1
+        if swap_finish:
+            self.swap_req = 0
+            self.swap_count = (self.swap_count + 1) & 0xFFFF
+        elif swap_start:
+            self.swap_req = 1

@@ -48,6 +48,7 @@ module dpd_adapt_control
   step_t step;
   logic capture_done;
   logic refresh_done;
+  logic pass_dropped;                       // adapt_enable fell during the pass
 
   // TABLE INIT
   // init_req leaves reset high, since the table block leaves the same reset on the same edge.
@@ -75,7 +76,15 @@ module dpd_adapt_control
   logic swap_start;
   logic swap_finish;
 
-  assign sequence_start = (step == STEP_IDLE) & adapt_enable & init_done;
+  logic sequence_stop;
+  logic update_drop;
+
+  // A new step waits for the capture and refresh exchanges of a step that a clear ended to close,
+  // so no capture or refresh from before the clear counts as done in it.
+  assign sequence_start = (step == STEP_IDLE) & adapt_enable & init_done & capture_idle & ~refresh_req
+                          & ~refresh_ack;
+  assign sequence_stop = (step == STEP_CAPTURE) & ~adapt_enable;
+
   // The refresh starts with a capture, or after it when an earlier acknowledge was still high.
   assign refresh_start = (step == STEP_CAPTURE) & (capture_running | capture_done) & ~refresh_done & ~refresh_req
                          & ~refresh_ack & ~table_claim;
@@ -84,6 +93,7 @@ module dpd_adapt_control
   assign pass_finish = (step == STEP_PASS) & pass_ack;
   assign swap_start = (step == STEP_READY) & slot_strobe & adapt_enable & ~swap_req & ~swap_ack;
   assign swap_finish = (step == STEP_READY) & swap_req & swap_ack;
+  assign update_drop = (step == STEP_READY) & ~adapt_enable & ~swap_req;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -96,17 +106,21 @@ module dpd_adapt_control
           end
         end
         STEP_CAPTURE: begin
-          if (pass_start) begin
+          if (sequence_stop) begin
+            step <= STEP_IDLE;
+          end else if (pass_start) begin
             step <= STEP_PASS;
           end
         end
         STEP_PASS: begin
-          if (pass_finish) begin
+          if (pass_finish & (pass_dropped | ~adapt_enable)) begin
+            step <= STEP_IDLE;
+          end else if (pass_finish) begin
             step <= STEP_READY;
           end
         end
         default: begin
-          if (swap_finish) begin
+          if (swap_finish | update_drop) begin
             step <= STEP_IDLE;
           end
         end
@@ -134,6 +148,19 @@ module dpd_adapt_control
       end else if (refresh_req & refresh_ack) begin
         refresh_done <= 1'b1;
       end
+    end
+  end
+
+  // DROPPED PASS
+  // A pass cannot be stopped once requested, so a clear during it lets it finish and keeps its
+  // update from the swap.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pass_dropped <= 1'b0;
+    end else if (step != STEP_PASS) begin
+      pass_dropped <= 1'b0;
+    end else if (!adapt_enable) begin
+      pass_dropped <= 1'b1;
     end
   end
 

@@ -213,21 +213,27 @@ Adaptation sequence
 
 ``dpd_adapt_control`` steps through IDLE, CAPTURE, PASS and READY.
 
-- IDLE moves to CAPTURE when ``adapt_enable`` and ``init_done`` are set, clearing the
-  capture-done and refresh-done flags.
+- IDLE moves to CAPTURE when ``adapt_enable`` and ``init_done`` are set, the capture state is
+  idle and no refresh exchange is open, clearing the capture-done and refresh-done flags.
 - In CAPTURE the capture requests run, and the refresh is requested one cycle after the
   first capture of the step starts, or later if its acknowledge is still high then. When
   both are done and the capture exchanges have closed, the pass is requested and the step
   moves to PASS.
 - PASS moves to READY when ``pass_ack`` is seen. ``pass_error`` and ``pass_lag`` are latched
-  then, and the pass count increments.
+  then, and the pass count increments. If ``adapt_enable`` was low in any cycle of the pass, the
+  step moves to IDLE instead.
 - READY is ``update_ready``. The swap is requested at the next registered strobe. When
   ``swap_ack`` is seen the swap count increments and the step returns to IDLE.
 
 A capture is only requested in CAPTURE, so none starts while an update waits for its swap. A
 swap is only requested in READY, after the pass has been acknowledged, and a pass only in
-CAPTURE, after the swap has been acknowledged, so a swap and a pass never meet. Clearing
-``adapt_enable`` lets an open exchange finish and starts no new capture, pass or swap.
+CAPTURE, after the swap has been acknowledged, so a swap and a pass never meet.
+
+A low ``adapt_enable`` returns CAPTURE to IDLE at once, and READY too unless its swap request
+is already high. Every open exchange still finishes, since a request is never withdrawn. A
+capture that completes in IDLE sets a flag that the next start clears, and the start waits for
+the capture state to be idle, so a capture from before the clear is never taken for the pass.
+This rule came after RTL freeze for review finding S7.
 
 The refresh and the pass are held off for one cycle while the ring port decides a table
 access, and for as long as it serves one. The ring port in turn answers busy for a shadow
@@ -339,7 +345,15 @@ driver on clk_ring. It covers:
   falls;
 - a ring access across a core reset, a response held through a core reset, a request raised in
   the first cycle after reset and one raised during reset, a request dropped and replaced
-  while its table access is pending, and the response latencies.
+  while its table access is pending, and the response latencies;
+- ``adapt_enable`` cleared at offsets of 0 to 320 cycles from a transmit strobe, with a long
+  capture, a held pass, a held capture acknowledge or a held refresh, set again at once or 200
+  cycles later, and cleared in a swap that waits for its acknowledge. Every state of the cycle
+  takes a clear, and the bit is set again while an old capture runs or closes, while an old pass
+  runs and while a swap is open. A monitor fails any pass whose capture started before the last
+  clear and any swap of a pass that started before it. The inputs and outputs of
+  ``dpd_adapt_control`` in these cases are replayed through ``AdaptControl`` in
+  ``model/controller.py``, which must agree in every cycle.
 
 Monitors flag a request that rises while its acknowledge is high, one that falls before its
 acknowledge (captures aside), ring table and capture fields that change while requested, a

@@ -405,6 +405,123 @@ module controller_tb;
     mu_shift_held <= mu_shift;
   end
 
+  // STALE CAPTURE MONITOR
+  // A clear of adapt_enable, or a core reset, must keep every later pass away from a capture
+  // that started before it, and every later swap away from a pass that started before it.
+  int last_clear_cycle = 0;
+  int last_set_cycle = 0;
+  int capture_rise_cycle = -1;
+  int trained_capture_cycle = -1;
+  int pass_rise_cycle = -1;
+  int stale_passes = 0;
+  int stale_swaps = 0;
+  int fresh_passes = 0;
+  int fresh_swaps = 0;
+  int clear_states [0:7] = '{0, 0, 0, 0, 0, 0, 0, 0};
+  int set_states [0:4] = '{0, 0, 0, 0, 0};
+  logic adapt_enable_prev = 1'b0;
+  logic cap_req_prev = 1'b0;
+  logic pass_req_prev = 1'b0;
+  logic swap_req_prev_monitor = 1'b0;
+
+  localparam int CLEAR_IDLE = 0;
+  localparam int CLEAR_WAIT = 1;
+  localparam int CLEAR_RUN = 2;
+  localparam int CLEAR_CLOSING = 3;
+  localparam int CLEAR_DONE = 4;
+  localparam int CLEAR_PASS = 5;
+  localparam int CLEAR_READY = 6;
+  localparam int CLEAR_SWAP = 7;
+
+  function automatic int clear_state();
+    case (dut.u_adapt_control.step)
+      2'd0: return CLEAR_IDLE;
+      2'd1: begin
+        if (dut.capture_running) return CLEAR_RUN;
+        if (!dut.capture_idle) return CLEAR_CLOSING;
+        if (dut.u_adapt_control.capture_done) return CLEAR_DONE;
+        return CLEAR_WAIT;
+      end
+      2'd2: return CLEAR_PASS;
+      default: return swap_req ? CLEAR_SWAP : CLEAR_READY;
+    endcase
+  endfunction
+
+  // set while: 0 nothing open, 1 old capture running, 2 old capture closing, 3 old pass running,
+  // 4 swap open
+  function automatic int set_state();
+    if (dut.u_adapt_control.step == 2'd2) return 3;
+    if (swap_req) return 4;
+    if (dut.capture_running) return 1;
+    if (!dut.capture_idle) return 2;
+    return 0;
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      last_clear_cycle = cycle;
+      trained_capture_cycle = -1;
+      capture_rise_cycle = -1;
+      pass_rise_cycle = -1;
+    end else begin
+      if (adapt_enable_prev && !dut.adapt_enable) begin
+        last_clear_cycle = cycle;
+        clear_states[clear_state()]++;
+      end
+      if (!adapt_enable_prev && dut.adapt_enable) begin
+        last_set_cycle = cycle;
+        set_states[set_state()]++;
+      end
+      if (cap_req && !cap_req_prev) begin
+        capture_rise_cycle = cycle;
+      end
+      if (dut.capture_complete) begin
+        trained_capture_cycle = capture_rise_cycle;
+      end
+      // A pass requested on the edge on which the clear lands was in progress at the clear.
+      if (pass_req && !pass_req_prev) begin
+        pass_rise_cycle = cycle;
+        if ((cycle > last_clear_cycle) && (trained_capture_cycle <= last_clear_cycle)) begin
+          stale_passes++;
+          $display("STALE cycle %0d: pass on the capture of cycle %0d, cleared in cycle %0d", cycle,
+                   trained_capture_cycle, last_clear_cycle);
+        end
+        if (trained_capture_cycle > last_set_cycle) begin
+          fresh_passes++;
+        end
+      end
+      if (swap_req && !swap_req_prev_monitor) begin
+        if (pass_rise_cycle <= last_clear_cycle) begin
+          stale_swaps++;
+          $display("STALE cycle %0d: swap of the pass of cycle %0d, cleared in cycle %0d", cycle,
+                   pass_rise_cycle, last_clear_cycle);
+        end
+        if (pass_rise_cycle > last_set_cycle) begin
+          fresh_swaps++;
+        end
+      end
+    end
+    adapt_enable_prev = dut.adapt_enable;
+    cap_req_prev = cap_req;
+    pass_req_prev = pass_req;
+    swap_req_prev_monitor = swap_req;
+  end
+
+  // ADAPTATION TRACE
+  // The adapt_enable cases write the inputs and outputs of dpd_adapt_control in every cycle, and
+  // run.sh replays them through the model.
+  int trace_file = 0;
+
+  always @(posedge clk) begin
+    if (trace_file != 0) begin
+      $fdisplay(trace_file, "%0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d  %0d %0d %0d %0d %0d %0d %0d %0d %0d",
+                rst_n, dut.adapt_enable, dut.slot_strobe, dut.table_claim, init_ack, swap_ack, refresh_ack,
+                pass_ack, dut.capture_running, dut.capture_idle, dut.capture_complete, init_req,
+                dut.init_done, swap_req, refresh_req, pass_req, dut.capture_wanted, dut.update_ready,
+                dut.pass_count, dut.swap_count);
+    end
+  end
+
   // RESULTS
   logic [1:0] fork_status;
   logic [31:0] fork_data;
@@ -1004,6 +1121,136 @@ module controller_tb;
     check_access("access after reset request", 1'b0, 16'h0000, '0, STATUS_OK, 1'b1, 32'hD7D0_0100);
   endtask
 
+  // ADAPT ENABLE CLEARED AND SET
+  // The clear lands at a swept offset from the transmit strobe. A hold keeps one state long:
+  // 1 a long capture, 2 a pass held, 3 the capture acknowledge held so that the capture
+  // exchange closes late, 4 a refresh held. The bit is cleared and set again pairs times, gap
+  // cycles apart, and the next slots must run a pass on a fresh capture and swap it in.
+  task automatic clear_case(input int offset, input int gap, input int hold, input int pairs);
+    int strobe_cycle;
+    int start_monitor;
+    int start_stale;
+    int start_fresh_swaps;
+    logic [1:0] status;
+    logic [31:0] read_data;
+    bit timed_out;
+    bit ok;
+
+    start_fresh(1'b1);
+    start_monitor = monitor_errors;
+    start_stale = stale_passes + stale_swaps;
+    case (hold)
+      1: cap_latency = 300;
+      2: pass_release = NEVER;
+      3: ack_hold = '{0, 0, 0, 120, 0, 0};
+      4: refresh_release = NEVER;
+      default: ;
+    endcase
+
+    strobe(1'b1, strobe_cycle);
+    ticks(offset);
+    for (int pair = 0; pair < pairs; pair++) begin
+      ring_access(1'b1, 16'h0001, 32'h0000_0040, status, read_data, timed_out, 400);
+      ticks(gap);
+      ring_access(1'b1, 16'h0001, 32'h0000_0042, status, read_data, timed_out, 400);
+    end
+    start_fresh_swaps = fresh_swaps;
+    cap_latency = CAP_LATENCY;
+    pass_release = 0;
+    refresh_release = 0;
+    ack_hold = '{0, 0, 0, 0, 0, 0};
+
+    for (int slot = 0; (slot < 3) && (fresh_swaps == start_fresh_swaps); slot++) begin
+      ticks(700);
+      strobe(1'b0, strobe_cycle);
+      ticks(300);
+      strobe(1'b1, strobe_cycle);
+    end
+    ok = (fresh_swaps > start_fresh_swaps) && (stale_passes + stale_swaps == start_stale)
+         && (monitor_errors == start_monitor);
+    if (!ok) begin
+      $display("  offset %0d gap %0d hold %0d: fresh swaps %0d, stale %0d, monitor %0d", offset, gap, hold,
+               fresh_swaps - start_fresh_swaps, stale_passes + stale_swaps - start_stale,
+               monitor_errors - start_monitor);
+    end
+    report($sformatf("adapt_enable cleared at %0d, set after %0d, hold %0d, %0d times", offset, gap, hold, pairs),
+           ok);
+  endtask
+
+  // Clear, and maybe set again, while a swap requested at the receive strobe waits for its
+  // acknowledge.
+  task automatic clear_in_swap_case(input bit set_while_open);
+    int strobe_cycle;
+    logic [1:0] status;
+    logic [31:0] read_data;
+    bit timed_out;
+    int swaps;
+
+    start_fresh(1'b1);
+    strobe(1'b1, strobe_cycle);
+    wait_for(600, UNTIL_READY);
+    swap_release = NEVER;
+    strobe(1'b0, strobe_cycle);
+    ticks(4);
+    ring_access(1'b1, 16'h0001, 32'h0000_0040, status, read_data, timed_out, 400);
+    if (set_while_open) begin
+      ring_access(1'b1, 16'h0001, 32'h0000_0042, status, read_data, timed_out, 400);
+    end
+    swap_release = 0;
+    wait_for(600, UNTIL_SWAPPED);
+    swaps = swap_actions;
+    if (!set_while_open) begin
+      strobe(1'b1, strobe_cycle);
+      ticks(600);
+      report("swap open at the clear completes, nothing starts after it",
+             (swaps == 1) && (swap_actions == 1) && (pass_actions == 1) && !refresh_req && !pass_req);
+      ring_access(1'b1, 16'h0001, 32'h0000_0042, status, read_data, timed_out, 400);
+    end else begin
+      report("swap open at the clear and set completes", (swaps == 1) && (swap_actions == 1));
+    end
+    strobe(1'b1, strobe_cycle);
+    ticks(700);
+    strobe(1'b0, strobe_cycle);
+    for (int i = 0; (i < 600) && (swap_actions < 2); i++) begin
+      tick();
+    end
+    report("fresh step after a clear during the swap", (swap_actions == 2) && (pass_actions == 2));
+  endtask
+
+  task automatic clear_cases();
+    string names [0:7] = '{"idle", "capture wanted", "capture running", "capture closing",
+                           "capture complete", "pass", "update ready", "swap open"};
+    string set_names [0:4] = '{"nothing open", "old capture running", "old capture closing",
+                               "old pass running", "swap open"};
+    trace_file = $fopen("build/controller/adapt_trace.txt", "w");
+    for (int hold = 0; hold < 5; hold++) begin
+      for (int gap = 0; gap <= 200; gap += 200) begin
+        for (int offset = 0; offset <= 320; offset += 8) begin
+          clear_case(offset, gap, hold, 1);
+        end
+      end
+    end
+    for (int hold = 1; hold <= 3; hold += 2) begin
+      for (int offset = 40; offset <= 120; offset += 8) begin
+        clear_case(offset, 0, hold, 2);
+      end
+    end
+    clear_in_swap_case(1'b0);
+    clear_in_swap_case(1'b1);
+    $fclose(trace_file);
+    trace_file = 0;
+    for (int k = 0; k < 8; k++) begin
+      $display("adapt_enable cleared in state %s: %0d times", names[k], clear_states[k]);
+      report($sformatf("clear in state %s", names[k]), clear_states[k] > 0);
+    end
+    for (int k = 0; k < 5; k++) begin
+      $display("adapt_enable set with %s: %0d times", set_names[k], set_states[k]);
+      report($sformatf("set with %s", set_names[k]), set_states[k] > 0);
+    end
+    report("no pass on a capture from before a clear", stale_passes == 0);
+    report("no swap of a pass from before a clear", stale_swaps == 0);
+  endtask
+
   // SEQUENCE
   initial begin
     ticks(4);
@@ -1020,6 +1267,7 @@ module controller_tb;
     slow_release_run("slow release of the refresh ack", '{0, 1500, 0, 0, 0, 0});
     slow_release_run("slow release of swap and pass acks", '{1500, 0, 1500, 0, 0, 0});
     ring_reset_cases();
+    clear_cases();
     report("protocol monitors", monitor_errors == 0);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
