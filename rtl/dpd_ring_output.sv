@@ -74,27 +74,48 @@ module dpd_ring_output
     end
   end
 
-  // IMMEDIATE RESPONSE
-  // A busy or error response that finds the slot taken is dropped, and its request goes unanswered.
+  // IMMEDIATE RESPONSES
+  // Busy and error responses queue in request order. A master keeps at most four requests to
+  // the node waiting for their responses, and a response that finds the queue full is dropped.
+  localparam int QUEUE_DEPTH = 4;
+
+  logic [5:0] queue_entry [QUEUE_DEPTH];      // {status, tag}
+  logic [1:0] queue_read;
+  logic [1:0] queue_write;
+  logic [2:0] queue_count;
+  logic       queue_push;
   logic       immediate_pending;
   logic [1:0] immediate_status_held;
   logic [3:0] immediate_tag_held;
   logic       immediate_sent;
 
+  assign queue_push = immediate_valid && (queue_count != 3'(QUEUE_DEPTH) || immediate_sent);
+  assign immediate_pending = queue_count != '0;
+  assign {immediate_status_held, immediate_tag_held} = queue_entry[queue_read];
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      immediate_pending <= 1'b0;
-    end else if (immediate_valid && (!immediate_pending || immediate_sent)) begin
-      immediate_pending <= 1'b1;
-    end else if (immediate_sent) begin
-      immediate_pending <= 1'b0;
+    if (queue_push) begin
+      queue_entry[queue_write] <= {immediate_status, immediate_tag};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (immediate_valid && (!immediate_pending || immediate_sent)) begin
-      immediate_status_held <= immediate_status;
-      immediate_tag_held <= immediate_tag;
+    if (!rst_n) begin
+      queue_read <= '0;
+      queue_write <= '0;
+      queue_count <= '0;
+    end else begin
+      if (queue_push) begin
+        queue_write <= queue_write + 2'd1;
+      end
+      if (immediate_sent) begin
+        queue_read <= queue_read + 2'd1;
+      end
+      if (queue_push && !immediate_sent) begin
+        queue_count <= queue_count + 3'd1;
+      end else if (immediate_sent && !queue_push) begin
+        queue_count <= queue_count - 3'd1;
+      end
     end
   end
 

@@ -90,17 +90,19 @@ loaded into the output register.
 Responses
 ---------
 
-The node has two response slots. The access slot holds the answer to the outstanding
-request. The immediate slot holds one busy or error response. A busy or error response that
-finds the immediate slot full is dropped and its request stays unanswered. This needs a
-second request for the node to end while a first immediate response still waits behind
-forwarded traffic.
+The access slot holds the answer to the outstanding request. Busy and error responses go into
+a queue of four entries of status and tag, and leave in the order of their requests. A master
+keeps at most four requests to the node waiting for their responses, so the queue never
+overflows, and a response that finds it full is dropped. The queue replaced a single immediate
+slot after RTL freeze (review finding S8), which dropped a second response that ended while the
+first still waited behind forwarded traffic.
 
 A response starts only in a gap. In the cycle before its first byte the output register must
 be idle, the forward buffer empty, and the input must carry no forwarded byte. Once started,
 the response is sent without a break, and forwarded bytes that arrive meanwhile go into the
 forward buffer. A forwarded packet from the buffer starts only after an idle output cycle,
-so the gap between packets is kept. If both slots are full, the access response goes first.
+so the gap between packets is kept. If the access slot and the queue both hold a response, the
+access response goes first.
 
 In the best case, a busy or error response is loaded into the output register two edges
 after the last byte of its request, which is the first edge at which the gap condition can
@@ -215,6 +217,8 @@ busy for a second request, error for a malformed third              pass
 response held back by forwarded traffic, sent in the first gap      pass
 forward buffer filled to six entries behind a read response         pass
 time-out with the core in reset, then a normal read                 pass
+busy trains behind forwarded traffic, core busy and core ok first   pass
+core reset while busy responses wait                                pass
 core reset during an access (stale request, time-out)               pass
 ring reset inside a request, packet in the first cycle after it     pass
 ring reset during an access, the late acknowledge ignored           pass
@@ -222,9 +226,12 @@ ring reset inside a forwarded packet                                pass
 60 random requests, forwarded packets and responses                 pass
 ==================================================================  ======
 
-The run ends with 270 passed, 0 failed. A dropped busy or error response and the wait for
-the acknowledge to fall after the recovery time are not exercised. The top-level testbench
+The busy trains check the forwarded packets, the access response and the busy responses each
+in their own order, with any interleaving between them, and the train with a read response
+first must leave two busy responses queued at once. The run ends with 312 passed, 0 failed.
+A full queue and the wait for the acknowledge to fall after the recovery time are not
+exercised. The top-level testbench
 must cover ring accesses to tables and captures during a receive slot and a pass, and each
 reset at its specified length during a ring access.
 
-Synthesis with yosys gives 580 cells and 1 assertion cell.
+Synthesis with yosys gives 696 cells and 1 assertion cell, of which the response queue adds 116.

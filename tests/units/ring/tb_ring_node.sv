@@ -154,6 +154,7 @@ module tb_ring_node;
   } packet_t;
 
   packet_t     expected [$];
+  packet_t     expected_free [$];         // send_number holds the stream, order kept within a stream only
   logic [7:0]  seen [$];
   logic        cut_seen = 1'b0;
   longint      first_cycle;
@@ -169,7 +170,8 @@ module tb_ring_node;
       if (cut_seen || !rst_n) begin
         seen.delete();
       end else if (expected.size() == 0) begin
-        check(1'b0, $sformatf("unexpected packet of %0d bytes, first %h", seen.size(), seen[0]));
+        free_match();
+        if (!matched) check(1'b0, $sformatf("unexpected packet%s", text(seen)));
       end else begin
         packet_t want;
         bit same;
@@ -191,6 +193,39 @@ module tb_ring_node;
       cut_seen = 1'b0;
     end
     if (!rst_n && seen.size() != 0) cut_seen = 1'b1;
+  end
+
+  // Takes the seen packet off the head of the first free stream that it matches.
+  bit matched;
+
+  task automatic free_match();
+    matched = 1'b0;
+    for (int stream = 0; stream < 3 && !matched; stream++) begin
+      int head;
+      head = -1;
+      for (int k = 0; k < expected_free.size() && head < 0; k++) begin
+        if (expected_free[k].send_number == stream) head = k;
+      end
+      if (head >= 0) begin
+        packet_t want;
+        bit same;
+        want = expected_free[head];
+        same = want.length == seen.size();
+        for (int i = 0; i < want.length && same; i++) same = want.bytes[i] == seen[i];
+        if (same) begin
+          expected_free.delete(head);
+          passed++;
+          matched = 1'b1;
+        end
+      end
+    end
+  endtask
+
+  // The response queue peak, to confirm that a case made responses wait.
+  int queue_peak = 0;
+
+  always @(posedge clk_ring) begin
+    if (int'(u_node.u_output.queue_count) > queue_peak) queue_peak = int'(u_node.u_output.queue_count);
   end
 
   function automatic string text(input logic [7:0] bytes [$]);
@@ -273,6 +308,29 @@ module tb_ring_node;
             want.bytes[i] = value[7:0];
           end
           expected.push_back(want);
+        end
+        "expect_free": begin
+          packet_t want;
+          int stream;
+          void'($fscanf(file, "%d %d", stream, length));
+          want.latency = -1;
+          want.send_number = stream;
+          want.length = length;
+          for (int i = 0; i < length; i++) begin
+            void'($fscanf(file, "%d", value));
+            want.bytes[i] = value[7:0];
+          end
+          expected_free.push_back(want);
+        end
+        "settle": begin
+          int peak;
+          void'($fscanf(file, "%d %d", value, peak));
+          check(expected_free.size() == 0,
+                $sformatf("%0d packets never came before step %0d", expected_free.size(), value));
+          expected_free.delete();
+          check(queue_peak >= peak, $sformatf("response queue peak %0d in step %0d", queue_peak, value));
+          $display("free-order step %0d: response queue peak %0d", value, queue_peak);
+          queue_peak = 0;
         end
         "idle": begin
           void'($fscanf(file, "%d", value));

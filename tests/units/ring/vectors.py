@@ -52,6 +52,30 @@ def idle(cycles):
     line("idle", cycles)
 
 
+# Streams whose packets keep their own order but may interleave with the other two.
+FORWARD = 0
+ACCESS = 1
+IMMEDIATE = 2
+
+
+def expect_free(stream, packet):
+    line("expect_free", stream, len(packet), *packet)
+
+
+# A read for the node after each forwarded packet, so that every busy response waits for a gap.
+def busy_train(first, count, tag, seed):
+    send(first)
+    for n in range(count):
+        packet = forwarded_request(5, 12, seed + n)
+        expect_free(FORWARD, ring.forward(packet))
+        send(packet)
+        expect_free(IMMEDIATE, ring.response(ring.STATUS_BUSY, tag + n))
+        send(ring.read_request(0, tag + n, 0x0100 + n))
+    last = forwarded_request(5, 12, seed + count)
+    expect_free(FORWARD, ring.forward(last))
+    send(last)
+
+
 # A forwarded byte leaves one cycle after it arrives. An error response for a malformed
 # request starts two cycles after the request's last byte when the output is free.
 def exchange(packet, gap=60):
@@ -151,6 +175,43 @@ send([0x00, 0x33, 0x00])
 idle(1)
 send(packet)
 idle(60)
+
+# RESPONSES THAT WAIT TOGETHER
+# Each read answers busy while the first waits for the core. The core's own answer, busy for
+# the first train and ok for the second, goes out ahead of the busy responses that wait, and
+# those leave in request order. The six-byte read response leaves two busy responses waiting
+# at once, and settle checks that peak.
+line("core_delay", 600)
+expect_free(ACCESS, ring.response(ring.STATUS_BUSY, 1))
+busy_train(ring.read_request(0, 1, 0xFE20), 4, 2, 40)
+idle(200)
+line("settle", 1, 1)
+expect_free(ACCESS, ring.response(ring.STATUS_OK, 8, 0x0200FDFF))
+busy_train(ring.read_request(0, 8, 0x0200), 4, 9, 50)
+idle(200)
+line("settle", 2, 2)
+
+# CORE RESET WHILE RESPONSES WAIT
+# The reset comes while the busy responses wait behind forwarded traffic. They still leave in
+# request order, and the access that the reset lost ends in an error after the time-out.
+line("core_delay", 3000)
+expect_free(ACCESS, ring.response(ring.STATUS_ERROR, 3))
+send(ring.read_request(0, 3, 0x0300))
+for n in range(4):
+    packet = forwarded_request(5, 12, 60 + n)
+    expect_free(FORWARD, ring.forward(packet))
+    send(packet)
+    expect_free(IMMEDIATE, ring.response(ring.STATUS_BUSY, 4 + n))
+    send(ring.read_request(0, 4 + n, 0x0100 + n))
+    if n == 1:
+        line("core_reset", 1)
+packet = forwarded_request(5, 12, 64)
+expect_free(FORWARD, ring.forward(packet))
+send(packet)
+line("core_reset", 0)
+idle(RECOVER)
+line("settle", 3, 1)
+line("core_delay", 20)
 
 # TIME-OUT
 line("core_reset", 1)
