@@ -171,15 +171,22 @@ Findings from the first implementation
      - Clearing ``adapt_enable`` after a capture has completed leaves it waiting for its pass. Setting the bit
        again runs the pass on that capture, which may have been taken with other tables or in bypass.
      - low
-     - None yet. Integration notes tell the user to reset the core or let a full cycle run. Discarding a
-       waiting capture when the bit is cleared would close it.
-     - Open; no test yet.
+     - Fixed after RTL freeze in ``dpd_adapt_control``, for this finding. A clear discards the capture, a pass
+       not yet started and an update waiting for its swap. A pass in progress runs to its end without a swap.
+       A new cycle waits until the capture and refresh of the old one have closed.
+     - Unit test ``controller``: adapt_enable cleared and set again in every state of the cycle (434 cases),
+       no pass on a capture from before a clear, no swap of a pass from before it, and the sequence traced
+       against the model. ``resetsweep``.
    * - S8
      - The ring node holds one immediate busy or error response. A second request that needs one while it
        waits behind forwarded traffic gets no response, and the ring master waits for its own time-out.
      - low
-     - None yet. A second response slot, or answering busy only once the first has left, would close it.
-     - Open; the ring unit test does not reach it.
+     - Fixed after RTL freeze in ``dpd_ring_output``, for this finding. Busy and error responses queue four
+       deep and leave in request order. With at most four requests to the node waiting, every request is
+       answered once.
+     - Unit test ``ring``: busy trains behind forwarded traffic, a read response meeting waiting busy
+       responses, a core reset while they wait. ``ring``: back-to-back requests in a receive slot and in a
+       pass.
 
 Smaller points
 --------------

@@ -265,6 +265,12 @@ and every other response two.
 - A response waits for a gap in the forwarded traffic.
 - An unknown op or a request of the wrong length answers error.
 - A new request for the node while one is outstanding answers busy.
+- Every request gets exactly one response while at most four requests to the node wait for
+  their responses. The node queues up to four busy and error responses and sends them in the
+  order of their requests. The response to the outstanding request is sent as soon as the core
+  has answered and a gap allows, ahead of any queued response, so its order against the busy
+  and error responses of later requests is free. A busy or error response that finds four
+  queued is dropped.
 - An access that the core does not answer within the ring node's time-out of 1,024 clk_ring
   cycles (Ring node, section Time-out) answers error. This happens only while the core is in
   reset, or across a core reset.
@@ -380,8 +386,19 @@ roles together between two samples, and the order starts again. A swap requested
 strobe while the chain is stopped completes when it runs again, before the window opens. A pass in progress stops
 with the chain in a receive slot and continues in the next transmit slot. PASS_ERROR, pass_lag
 and pass_count change when a pass completes, and ``mu_shift`` takes a new CTRL value only
-while no refresh or pass is in progress. Clearing ``adapt_enable`` lets the step in progress
-finish and starts no further capture, pass or swap.
+while no refresh or pass is in progress.
+
+Clearing ``adapt_enable`` ends the cycle and discards what has not been swapped in.
+
+- A capture in progress or complete, and a pass not yet started, are discarded.
+- A pass in progress runs to its end, because it cannot be stopped. PASS_ERROR, pass_lag and
+  pass_count take its result, but its update is never swapped in.
+- An update that waits for its swap is discarded, and update_ready falls.
+- A swap already requested completes, and so does a refresh.
+
+Setting the bit again starts a new cycle with a new capture and refresh, once the capture and
+refresh of the old cycle have closed. No pass started after a clear uses a capture taken before
+it.
 
 Requests that meet
 ------------------
@@ -436,7 +453,13 @@ Requests that meet
      - Busy.
    * - ring node
      - two requests
-     - The second answers busy while the first is outstanding.
+     - The second answers busy while the first is outstanding. Busy and error responses leave in
+       request order. The response to the outstanding request may leave before or after them
+       (order free).
+   * - adaptation cycle
+     - ``adapt_enable`` cleared, capture, pass, swap
+     - A clear discards the capture and every update not yet swapped in. A pass in progress
+       completes without a swap, and a requested swap completes.
 
 Resets
 ------

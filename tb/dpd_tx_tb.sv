@@ -1299,6 +1299,49 @@ module dpd_tx_tb;
     reg_read(REG_STATUS, status);
     check(status[ST_GATES_OPEN] === 1'b0, "gates opened during the receive slot accesses");
     check(longest < 40, $sformatf("a busy answer took %0d ring cycles", longest));
+    ring_train('{table_address(1'b0, 0, 20), table_address(1'b1, 1, 21), REG_REF_CAPTURE + 16'd9,
+                 REG_FB_CAPTURE + 16'd10, table_address(1'b0, 2, 22), REG_REF_CAPTURE + 16'd11},
+               BUSY, "receive slot train");
+  endtask
+
+  // Requests sent back to back, each answered exactly once. The first status applies to the first
+  // request and busy to every later one. The node is alone on the ring, so nothing else arrives.
+  task automatic ring_train(input logic [15:0] addresses [$], input logic [3:0] first_status, input string what);
+    int count [16];
+    int limit;
+    logic [3:0] first_tag;
+    first_tag = u_ring.next_tag;
+    foreach (count[t]) count[t] = 0;
+    foreach (addresses[k]) begin
+      u_ring.send(u_ring.request_bytes(7'd0, 4'd1, u_ring.next_tag, addresses[k], 32'h0), 4);
+      u_ring.next_tag = u_ring.next_tag + 4'd1;
+    end
+    limit = 0;
+    while (u_ring.responses.size() < addresses.size() && limit < 2000) begin
+      u_ring.idle(1);
+      limit++;
+    end
+    u_ring.idle(40);
+    check(u_ring.responses.size() == addresses.size(), $sformatf("%s: %0d responses to %0d requests", what,
+                                                                u_ring.responses.size(), addresses.size()));
+    while (u_ring.responses.size() > 0) begin
+      ring_packet_t response;
+      logic [3:0] tag;
+      logic [3:0] wanted;
+      response = u_ring.responses.pop_front();
+      tag = response.bytes[11:8];
+      count[tag]++;
+      wanted = (tag == first_tag) ? first_status : BUSY;
+      check(response.bytes[7:0] == 8'h80 && response.bytes[15:12] == wanted
+            && response.length == ((wanted == OK) ? 6 : 2),
+            $sformatf("%s: response to tag %0d, status %0d in %0d bytes", what, tag, response.bytes[15:12],
+                      response.length));
+    end
+    foreach (addresses[k]) begin
+      logic [3:0] tag;
+      tag = first_tag + 4'(k);
+      check(count[tag] == 1, $sformatf("%s: %0d responses to tag %0d", what, count[tag], tag));
+    end
   endtask
 
   // During a pass the shadow copies answer busy at once, the active copies and the captures answer
@@ -1315,6 +1358,8 @@ module dpd_tx_tb;
     reg_write(REG_LOOP_DELAY, 32'd16);
     reg_write(REG_CTRL, ctrl_word(1'b0, 1'b1, 4));
     wait_status(ST_PASS_RUNNING, 1'b1, 30.0, "pass for the ring accesses");
+    ring_train('{table_address(1'b0, 0, 30), table_address(1'b1, 0, 31), table_address(1'b1, 1, 32),
+                 table_address(1'b1, 2, 33), table_address(1'b1, 0, 34)}, OK, "pass train");
     busy = 0;
     served = 0;
     longest = 0;
@@ -1615,9 +1660,9 @@ module dpd_tx_tb;
       check_chain(what);
     end
     // Random traffic may have swapped in adapted tables, so without a core reset the pass runs with
-    // the predistorter bypassed. A step that random traffic started may hold captures taken with
-    // other tables, and clearing adapt_enable only holds its pass back, so that step is run to its
-    // update and swapped out by the strobe that starts a fresh capture.
+    // the predistorter bypassed. A step that random traffic left running with adapt_enable set may
+    // hold a capture taken with other tables, so that step is run to its update and swapped out by
+    // the strobe that starts a fresh capture.
     if (obs || core) begin
       u_deframer.supply = 1'b1;
       u_deframer.strobe(1'b1);
@@ -1695,10 +1740,12 @@ module dpd_tx_tb;
     reg_write(REG_CTRL, ctrl_word(1'b1, 1'b0, 15));
     mirror_bypass = 1'b1;
     core_cycles(400);
-    reg_read(REG_STATUS, data);
-    if (data[ST_UPDATE_READY] !== 1'b1) begin
-      adapt_once(SWEEP_LOOP_DELAY, "first sweep pass", 80.0, 1'b1);
-    end
+    // A clear of adapt_enable discards an update that waits for its swap, so the first pass keeps
+    // the bit set, and the calibration strobe swaps its update in and starts the capture.
+    mark_capture_start();
+    reg_write(REG_CTRL, ctrl_word(1'b1, 1'b1, 3));
+    wait_update(80.0, "first sweep pass");
+    check_alignment("first sweep pass");
     reg_write(REG_CTRL, ctrl_word(1'b1, 1'b1, 15));
     mark_capture_start();
     @(negedge clk_core);
