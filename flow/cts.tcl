@@ -66,6 +66,17 @@ proc add_buffer {name cell input_net x y} {
   return $inst
 }
 
+# A point just inside the core next to a port, in um.
+proc entry_point {port} {
+  set box [lindex [[lindex [[$::block findBTerm $port] getBPins] 0] getBoxes] 0]
+  set core [$::block getCoreArea]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::units}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $::units}]
+  set x [expr {min(max($x, [$core xMin] / double($::units) + 1.0), [$core xMax] / double($::units) - 1.0)}]
+  set y [expr {min(max($y, [$core yMin] / double($::units) + 1.0), [$core yMax] / double($::units) - 1.0)}]
+  list $x $y
+}
+
 proc is_buffer {cell} {
   regexp {^(BUF|INV|HB)} [get_property $cell ref_name]
 }
@@ -150,10 +161,7 @@ foreach region [dict keys $regions] {
 # centre, and the centre buffer drives one leg buffer for each gate. The leg buffers stand a few
 # microns from the centre towards their gates, so that each leg's long wire has its own driver, whose
 # size sets the leg's delay.
-set entry_box [lindex [[lindex [[$block findBTerm clk_core] getBPins] 0] getBoxes] 0]
-set entry_x [expr {([$entry_box xMin] + [$entry_box xMax]) / 2.0 / $units}]
-set core [$block getCoreArea]
-set entry_y [expr {[$core yMin] / double($units) + 1.0}]
+lassign [entry_point clk_core] entry_x entry_y
 set die [$block getDieArea]
 set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $units}]
 set centre_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $units}]
@@ -189,9 +197,7 @@ foreach iterm $leg_flops {
 # clk_obs splits at its entry buffer into the ungated branch (reset and enable synchronisers) and the
 # obs gate, which goes to the centre of the flops that it clocks.
 set obs_net [[$block findBTerm clk_obs] getNet]
-set obs_box [lindex [[lindex [[$block findBTerm clk_obs] getBPins] 0] getBoxes] 0]
-set obs_x [expr {([$obs_box xMin] + [$obs_box xMax]) / 2.0 / $units}]
-set obs_y [expr {[$core yMax] / double($units) - 1.0}]
+lassign [entry_point clk_obs] obs_x obs_y
 set obs_loads [$obs_net getITerms]
 set obs_entry [add_buffer clk_obs_entry BUFx12f_ASAP7_75t_SL $obs_net $obs_x $obs_y]
 set obs_branch [[$obs_entry findITerm Y] getNet]
@@ -277,6 +283,22 @@ foreach region [dict keys $regions] {
   puts [format "leg %s: gate input %.1f ps, slew %.1f ps" $region [arrival [gate_pin $region input]] [slew [gate_pin $region input]]]
 }
 
+# RING CLOCK ENTRY
+# The ring's tree hangs from a buffer at its port. Left to the tree builder, the root buffer stood at
+# the centre of the ring flops and the port drove it over about 110 um (192 ps of slew at SS).
+set ring_net [[$block findBTerm clk_ring] getNet]
+set ring_loads [$ring_net getITerms]
+lassign [entry_point clk_ring] ring_x ring_y
+set ring_entry [add_buffer clk_ring_entry BUFx12f_ASAP7_75t_SL $ring_net $ring_x $ring_y]
+set ring_tree_net [[$ring_entry findITerm Y] getNet]
+foreach iterm $ring_loads {
+  $iterm disconnect
+  $iterm connect $ring_tree_net
+}
+$ring_net setSigType CLOCK
+detailed_placement
+estimate_parasitics -placement
+
 # SRAM CLOCK PINS OFF
 # The tree builder would put the macros on a tree of their own about 150 ps early, so their clock pins
 # leave the gated nets now and join their region's register tree after it is built.
@@ -296,8 +318,8 @@ foreach inst [$block getInsts] {
 puts "sram clock pins taken off: [llength $sram_pins]"
 
 # CLOCK TREES
-# Only the gated nets and clk_ring get trees, so the trunk above the gates stays as placed.
-set tree_nets [concat [dict values $gated_nets] [list [$obs_gated_net getName] clk_ring]]
+# Only the gated nets and the ring entry's net get trees, so the trunk above the gates stays as placed.
+set tree_nets [concat [dict values $gated_nets] [list [$obs_gated_net getName] [$ring_tree_net getName]]]
 # Leaf clusters span at most 50 um: at 80 um some leaf buffers drove clock pins at 72 ps at the
 # typical corner, over the 60 ps limit.
 clock_tree_synthesis -clk_nets $tree_nets \
@@ -310,6 +332,10 @@ clock_tree_synthesis -clk_nets $tree_nets \
   -dont_use_dummy_load \
   -apply_ndr none
 set_propagated_clock [all_clocks]
+
+# The tree builder moves the ring's entry buffer to the root of its tree, 110 um from the port, so
+# it goes back to the port.
+place_at $ring_entry $ring_x $ring_y
 detailed_placement
 estimate_parasitics -placement
 
@@ -366,6 +392,98 @@ foreach item $sram_pins {
 detailed_placement
 estimate_parasitics -placement
 
+# LEAF SLEW
+# Routed leaves read up to 1.28 times their placement estimate at SS (runs: Closure run), so every
+# leaf is built to 45 ps on the estimate, against the 58 ps that the routed clock pins may reach. A
+# leaf over it takes the next size up. At BUFx16f it is split instead: a second buffer fed from the
+# same branch takes the half of the sinks beyond the median along the longer side of their spread.
+set leaf_slew_goal 45.0
+set leaf_sizes {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+
+proc leaf_slew {leaf} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins [$leaf getName]/Y]] -filter "direction == input"] {
+    set worst [expr {max($worst, [slew $pin])}]
+  }
+  return $worst
+}
+
+proc centre_of {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] valid x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  list [expr {$sum_x / [llength $iterms] / $::units}] [expr {$sum_y / [llength $iterms] / $::units}]
+}
+
+proc split_leaf {leaf} {
+  set sinks {}
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lassign [$iterm getAvgXY] valid x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sinks [lsort -real -index $axis $sinks]
+  set half [expr {[llength $sinks] / 2}]
+  set kept [lmap sink [lrange $sinks 0 [expr {$half - 1}]] {lindex $sink 0}]
+  set moved [lmap sink [lrange $sinks $half end] {lindex $sink 0}]
+  lassign [centre_of $moved] x y
+  set buffer [add_buffer [$leaf getName]_split BUFx8_ASAP7_75t_SL [[$leaf findITerm A] getNet] $x $y]
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect [[$buffer findITerm Y] getNet]
+  }
+  $leaf swapMaster [master BUFx8_ASAP7_75t_SL]
+  place_at $leaf {*}[centre_of $kept]
+  return $buffer
+}
+
+set leaves {}
+foreach net $tree_nets {
+  lappend leaves {*}[leaf_buffers [get_nets $net]]
+}
+set resized 0
+set split 0
+while {[llength $leaves]} {
+  set leaves [lassign $leaves leaf]
+  if {[leaf_slew $leaf] <= $leaf_slew_goal} continue
+  set size [lsearch $leaf_sizes [[$leaf getMaster] getName]]
+  if {$size >= 0 && $size < [llength $leaf_sizes] - 1} {
+    $leaf swapMaster [master [lindex $leaf_sizes [expr {$size + 1}]]]
+    incr resized
+    lappend leaves $leaf
+  } elseif {[[[$leaf findITerm Y] getNet] getITermCount] > 2} {
+    lappend leaves $leaf [split_leaf $leaf]
+    incr split
+    estimate_parasitics -placement
+  } else {
+    error [format "leaf %s drives one sink at %.1f ps" [$leaf getName] [leaf_slew $leaf]]
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
+proc leaf_summary {label} {
+  set count 0
+  foreach net $::tree_nets {
+    incr count [llength [leaf_buffers [get_nets $net]]]
+  }
+  set worst 0.0
+  foreach pin [all_registers -clock_pins] {
+    set worst [expr {max($worst, [slew $pin])}]
+  }
+  puts [format "%s: %d leaves, worst clock-pin slew %.1f ps at SS" $label $count $worst]
+}
+puts "leaf slew: $resized leaves resized, $split split"
+leaf_summary "leaves before balancing"
+
 # TREE BALANCE
 # Every tree below a gate is first padded at its root so that its mean arrival meets the slowest
 # tree's. Leaf buffers whose sinks still arrive early are then padded one by one. Padding never
@@ -399,13 +517,16 @@ dict for {region pins} $tree_sinks {
 set target [tcl::mathfunc::max {*}[dict values $means]]
 
 # Padding goes in one buffer at a time in front of the given loads, while the sinks' mean is more
-# than half a step below the target and the latest sink stays within the limit.
+# than half a step below the target and the latest sink stays within the limit. Each step is measured
+# on fresh wire estimates. Measured on stale ones, the second pad on the ungated clk_obs branch read
+# as a negative step, and the branch stopped one buffer short, 60 ps before the gated flops.
 proc pad_up {loads sinks target limit} {
   set step 10.0
   set count 0
   set mean [mean_arrival $sinks]
   while {$target - $mean >= $step / 2 && [lindex [spread $sinks] 1] + $step <= $limit && $count < 20} {
     pad $loads $::pad_cell 1
+    estimate_parasitics -placement
     set driver [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"]
     set loads [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
     set padded_mean [mean_arrival $sinks]
@@ -453,7 +574,10 @@ foreach pin [get_pins -of_objects [get_nets [$centre_net getName]] -filter "dire
 }
 set obs_sinks [tree_sinks [get_nets [$obs_gated_net getName]]]
 set obs_pins [get_pins $obs_ungated]
-pad_up $obs_pins $obs_pins [mean_arrival $obs_sinks] [lindex [spread $obs_sinks] 1]
+set obs_mean [mean_arrival $obs_pins]
+set count [pad_up $obs_pins $obs_pins [mean_arrival $obs_sinks] [lindex [spread $obs_sinks] 1]]
+puts [format "clk_obs ungated: mean %.1f ps, now %.1f against %.1f, %d pad buffers" $obs_mean \
+  [mean_arrival $obs_pins] [mean_arrival $obs_sinks] $count]
 
 detailed_placement
 estimate_parasitics -placement
@@ -503,5 +627,6 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -field
 report_checks -path_delay min -group_path_count 10 -digits 1 >> $reports/4_cts_timing.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/4_cts_timing.txt
 report_clock_latency -digits 1 >> $reports/4_cts_timing.txt
+leaf_summary "leaves after repair"
 
 save_stage 4_2_func

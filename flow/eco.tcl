@@ -70,9 +70,12 @@ set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "routed: worst setup %.1f ps, worst hold %.1f ps" $setup $hold]
 
+# Hold keeps 6 ps beyond the uncertainty for flat timing in the chip, as in the shift-mode stage.
+set hold_goal 8.0
+
 # ECO ROUND
 # Cells that repair resizes, adds or moves lose their wires, and only their nets are routed again.
-if {$setup < 0 || $hold < 0 || [dict size $slow_leaves] || [llength $shift_touched]} {
+if {$setup < 0 || $hold < $hold_goal || [dict size $slow_leaves] || [llength $shift_touched]} {
   global_route -start_incremental
 
   # The new leaf nets are made inside the incremental window and typed CLOCK only after detailed
@@ -127,7 +130,7 @@ if {$setup < 0 || $hold < 0 || [dict size $slow_leaves] || [llength $shift_touch
   if {$setup < 0} {
     repair_timing -setup -setup_margin 5
   }
-  repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 5
   detailed_placement
   check_placement -verbose
 

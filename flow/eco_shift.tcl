@@ -31,10 +31,13 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# Timed flat in the chip, hold inside the block reads 4 to 6 ps worse, so the block keeps 6 ps beyond
+# the uncertainty. Repair aims at 10 to cover the gap between this timing and sign-off's.
+set hold_goal 8.0
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "routed, shift mode: worst hold %.1f ps" $hold]
-if {$hold < 0} {
-  repair_timing -hold -hold_margin 5 -max_buffer_percent 1
+if {$hold < $hold_goal} {
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 1
   detailed_placement
   check_placement -verbose
   global_connect

@@ -219,6 +219,29 @@ if {[catch {
   row "clock slew" - $slew_limit "unmeasured: $message"
 }
 
+# Leaves and the slew at the sinks' clock pins, judged by sign-off at its own corner
+if {[catch {
+  set leaves {}
+  set worst 0.0
+  dict for {key pins} $sinks {
+    foreach pin $pins {
+      set value [get_property $pin slew_max]
+      if {$value eq ""} {
+        error "no slew at [get_full_name $pin]"
+      }
+      set worst [expr {max($worst, $value)}]
+      set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {[llength $driver] && [is_buffer [get_cells -of_objects $driver]]} {
+        dict set leaves [get_full_name $driver] 1
+      }
+    }
+  }
+  row "leaf buffers" [dict size $leaves] - -
+  row "clock-pin slew at the sinks" [format %.1f $worst] - -
+} message]} {
+  row "leaves and clock-pin slew" - - "unmeasured: $message"
+}
+
 puts ""
 puts [format "%-44s %10s %8s  %s" "figure" "ps" "limit" "state"]
 foreach item $rows {
