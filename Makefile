@@ -13,7 +13,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 SDC := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
 SETUP := flow/setup.tcl
 
-.PHONY: all synth floorplan place cts route eco finish clock-report test-clock check check-fails picture picture-final views area-report test-area rxslot-power test-rxslot-power scan-shift test-scan reset-x test-reset-x signoff ci clean FORCE
+.PHONY: all synth floorplan place cts route eco finish clock-report test-clock exception-report gate-report hold-buffers test-tables check check-fails picture picture-cells picture-final views views-commit view-check test-view-check area-report test-area rxslot-power test-rxslot-power scan-shift test-scan reset-x test-reset-x signoff ci clean FORCE
 all: place
 
 # INPUT STAMPS
@@ -142,6 +142,39 @@ clock-report: $(CLOCK_DATABASE)
 test-clock: $(BUILD)/4_cts.odb
 	tests/cases/clock_moved_tap/run.sh $(BUILD)/4_cts.odb
 
+# TIMING TABLES
+# The exceptions of each mode, the clock gate enables at SS and FF and the hold buffers by endpoint, as
+# tables for the documents. One session for each mode or corner. The database is no prerequisite, so
+# these never rebuild a stage, and each script fails when its database is missing.
+TABLE_DATABASE ?= $(BUILD)/6_final.odb
+TABLE_SPEF ?= $(basename $(TABLE_DATABASE)).spef
+
+exception-report:
+	@mkdir -p $(LOGS)
+	@status=0; for mode in func shift; do \
+	  DATABASE=$(TABLE_DATABASE) SPEF=$(TABLE_SPEF) MODE=$$mode CORNER=SS $(OPENROAD) scripts/exception_report.tcl \
+	    > $(LOGS)/exceptions_$$mode.log 2>&1 || status=1; \
+	  sed -n '/^exception report/,$$p' $(LOGS)/exceptions_$$mode.log; \
+	done; exit $$status
+
+gate-report:
+	@mkdir -p $(LOGS)
+	@status=0; for corner in SS FF; do \
+	  DATABASE=$(TABLE_DATABASE) SPEF=$(TABLE_SPEF) CORNER=$$corner $(OPENROAD) scripts/gate_report.tcl \
+	    > $(LOGS)/gates_$$corner.log 2>&1 || status=1; \
+	  sed -n '/^gate report/,$$p' $(LOGS)/gates_$$corner.log; \
+	done; exit $$status
+
+hold-buffers:
+	openroad -python -exit scripts/hold_buffers.py $(TABLE_DATABASE)
+
+test-tables:
+	@status=0; \
+	tests/cases/exception_matches_nothing/run.sh $(TABLE_DATABASE) || status=1; \
+	tests/cases/gate_missing_database/run.sh || status=1; \
+	tests/cases/hold_buffers_missing_database/run.sh || status=1; \
+	exit $$status
+
 # CHECKS
 check: $(BUILD)/3_place.odb
 	openroad -python -exit scripts/check_floorplan.py $(BUILD)/3_place.odb
@@ -153,6 +186,11 @@ check-fails: $(BUILD)/3_place.odb
 picture: $(BUILD)/3_place.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(BUILD)/3_place.odb PICTURE_PNG=doc/layout_place.png \
 	  openroad -no_init -exit scripts/layout_picture.tcl > $(LOGS)/picture.log 2>&1
+
+# The README's picture: the final cells without wires, straps or fill, so that the units can be seen.
+picture-cells: $(BUILD)/6_final.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(BUILD)/6_final.odb PICTURE_PNG=doc/layout_cells.png \
+	  openroad -no_init -exit scripts/layout_picture.tcl > $(LOGS)/picture_cells.log 2>&1
 
 picture-final: $(BUILD)/6_final.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(BUILD)/6_final.odb PICTURE_PNG=doc/layout_final.png PICTURE_ROUTING=1 \
@@ -198,6 +236,31 @@ $(VIEWS)/$(DESIGN)_%.lib: $(VIEW_DATABASE) $(VIEWS)/$(DESIGN).spef $(STAMPS)/vie
 	VIEW=liberty MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) $(VIEW_SESSION) \
 	  > $(LOGS)/views_lib_$*.log 2>&1 || (tail -20 $(LOGS)/views_lib_$*.log; exit 1)
 
+# COMMITTED VIEWS
+# The text views that integration reads are kept in views/. After make views this copies them there,
+# and sign-off compares the copies with the next build.
+COMMITTED_VIEWS ?= views
+VIEW_TEXT := $(DESIGN).lef $(foreach mode,func shift,$(DESIGN)_$(mode).sdc \
+  $(foreach corner,SS TT FF,$(DESIGN)_$(mode)_$(corner).lib))
+
+views-commit:
+	@for file in $(VIEW_TEXT); do test -f $(VIEWS)/$$file || { echo "views-commit: no $(VIEWS)/$$file"; exit 1; }; done
+	@mkdir -p $(COMMITTED_VIEWS)
+	for file in $(VIEW_TEXT); do cp $(VIEWS)/$$file $(COMMITTED_VIEWS)/$$file; done
+
+# VIEW CHECK
+# The committed LEF against the database's pins and keep-out, and the Liberty models' port arcs
+# against the design's own timing on its SPEF at SS and FF, one session a corner and mode.
+VIEW_CHECK_DATABASE ?= $(BUILD)/6_final.odb
+VIEW_CHECK_VIEWS ?= $(COMMITTED_VIEWS)
+
+view-check:
+	scripts/view_check.sh $(VIEW_CHECK_DATABASE) $(VIEW_CHECK_VIEWS) $(BUILD)/view_check
+
+# A shifted arc and a moved pin, timed against the figures of the last view check.
+test-view-check:
+	tests/cases/view_shifted_arc/run.sh $(VIEW_CHECK_DATABASE) $(VIEW_CHECK_VIEWS) $(BUILD)/view_check/timing
+
 # AREA REPORT
 # Utilisation without the keep-out and the SLVT share of the final cells.
 AREA_DATABASE ?= $(BUILD)/6_final.odb
@@ -237,9 +300,11 @@ test-reset-x:
 
 # SIGN-OFF
 # The flow to GDS, the sign-off command and the project's own checks and views. It takes about two
-# hours and runs outside CI.
+# hours and runs outside CI. SIGNOFF_FLAGS passes --release or --record to the sign-off command.
+SIGNOFF_FLAGS ?=
+
 signoff:
-	bash scripts/signoff.sh
+	SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" bash scripts/signoff.sh
 
 # CI
 # The test command: the function checks under signoff, the unit tests and the flow to placement.

@@ -11,6 +11,7 @@ gui::set_display_controls "Shape Types/Special Routing/*" visible false
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
+gui::set_display_controls "Instances/Physical/*" visible false
 
 # ROUTING VIEW
 # The routed picture shows the signal wires and the supply straps under the coloured flops.
@@ -18,7 +19,6 @@ if {[info exists ::env(PICTURE_ROUTING)]} {
   gui::set_display_controls "Shape Types/Routing/*" visible true
   gui::set_display_controls "Shape Types/Special Routing/*" visible true
   gui::set_display_controls "Nets/*" visible true
-  gui::set_display_controls "Instances/Physical/*" visible false
 }
 
 # UNITS BY COLOUR

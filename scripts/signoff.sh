@@ -26,8 +26,14 @@ step() {
 # FLOW TO GDS
 step flow make finish
 
+# HAND-OFF VIEWS
+# Built before the sign-off command, which compares the committed text views with them.
+step views make views
+step view_check make view-check
+step view_check_fails make test-view-check
+
 # SIGN-OFF COMMAND
-step signoff signoff run signoff/dpd_tx.toml -j 8 --out build/signoff/dpd_tx
+step signoff signoff run signoff/dpd_tx.toml -j 8 --out build/signoff/dpd_tx ${SIGNOFF_FLAGS:-}
 
 # OWN CHECKS
 step clock_report make clock-report
@@ -41,12 +47,15 @@ step rxslot_power_fails make test-rxslot-power
 step area_report make area-report
 step area_report_fails make test-area
 
-# HAND-OFF VIEWS
-step views make views
+# TIMING TABLES
+step exception_report make exception-report
+step gate_report make gate-report
+step hold_buffers make hold-buffers
+step tables_fail make test-tables
 
 # SUMMARY
 if ((failed)); then
   echo "signoff: failed: ${failures[*]}"
 fi
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed in $((SECONDS / 60)) minutes"
 ((failed == 0))
