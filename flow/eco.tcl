@@ -42,6 +42,23 @@ proc master {name} {
   return $found
 }
 
+# Only added and resized cells may move, so that the routed cells keep their pin access.
+proc place_new_cells {before} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
@@ -120,7 +137,7 @@ if {$setup < 0 || $hold < $hold_goal || [dict size $slow_leaves] || [llength $sh
     $leaf swapMaster $cell
     puts "eco: clock leaf [$leaf getName] split, [llength $far] of [llength $sinks] sinks to $name, both [$cell getName]"
   }
-  detailed_placement
+  place_new_cells $before
   estimate_parasitics -placement
   foreach corner {slow fast} {
     read_spef -corner $corner $build/5_route.spef
@@ -131,7 +148,7 @@ if {$setup < 0 || $hold < $hold_goal || [dict size $slow_leaves] || [llength $sh
     repair_timing -setup -setup_margin 5
   }
   repair_timing -hold -hold_margin 10 -max_buffer_percent 5
-  detailed_placement
+  place_new_cells $before
   check_placement -verbose
 
   set touched {}
@@ -157,9 +174,31 @@ if {$setup < 0 || $hold < $hold_goal || [dict size $slow_leaves] || [llength $sh
   puts "eco: [dict size $touched] nets routed again"
 
   global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
-  detailed_route -output_drc $reports/5_3_eco_drc.rpt \
-    -droute_end_iter 64 \
-    -verbose 1
+
+  # The router can stop on a pin of a net that the round left alone, whose old wires block the
+  # pin's access next to a new cell (DRT-1231). That net loses its wires too and the round is
+  # routed again, at most three times.
+  set route_command [list detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1]
+  for {set attempt 1} {1} {incr attempt} {
+    set failed [catch {tee -variable route_log $route_command} message]
+    if {!$failed} break
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    if {$attempt == 3 || ![llength $pins]} {
+      error $message
+    }
+    global_route -start_incremental
+    foreach {line pin} $pins {
+      set name [string map {\\ {}} $pin]
+      set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+      set net [[$inst findITerm [string range $name [expr {[string last / $name] + 1}] end]] getNet]
+      puts "eco: [$net getName] routed again for the access of $pin"
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    global_route -end_incremental
+  }
   foreach net $split_nets {
     $net setSigType CLOCK
   }

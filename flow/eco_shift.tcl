@@ -38,7 +38,21 @@ set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "routed, shift mode: worst hold %.1f ps" $hold]
 if {$hold < $hold_goal} {
   repair_timing -hold -hold_margin 10 -max_buffer_percent 1
+
+  # Only added and resized cells may move, so that the routed cells keep their pin access.
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
   detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
   check_placement -verbose
   global_connect
   check_supplies
