@@ -188,9 +188,11 @@ if {$setup < 0 || $hold < $hold_goal || [dict size $slow_leaves] || [llength $sh
     }
     global_route -start_incremental
     foreach {line pin} $pins {
-      set name [string map {\\ {}} $pin]
-      set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
-      set net [[$inst findITerm [string range $name [expr {[string last / $name] + 1}] end]] getNet]
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst eq "NULL"} {
+        error "eco: no instance for the pin $pin"
+      }
+      set net [[$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]] getNet]
       puts "eco: [$net getName] routed again for the access of $pin"
       set wire [$net getWire]
       if {$wire ne "NULL"} {
