@@ -116,9 +116,13 @@ $(BUILD)/5_route.spef: $(BUILD)/5_route.odb $(STAMPS)/extract.md5
 $(BUILD)/5_eco_shift.odb: $(BUILD)/5_route.odb $(BUILD)/5_route.spef $(STAMPS)/eco_shift.md5
 	$(call openroad_stage,eco_shift,5_3_eco_shift)
 
+# A stage that stops on a pin without access records the pin and runs once more (flow/eco.tcl).
 $(BUILD)/5_eco.odb: $(BUILD)/5_eco_shift.odb $(BUILD)/5_route.spef $(STAMPS)/eco.md5
 	@mkdir -p $(LOGS)
-	openroad -no_init -exit -threads 8 flow/eco.tcl > $(LOGS)/5_4_eco.log 2>&1 || (tail -20 $(LOGS)/5_4_eco.log; exit 1)
+	@rm -f $(BUILD)/5_eco.access
+	openroad -no_init -exit -threads 8 flow/eco.tcl > $(LOGS)/5_4_eco.log 2>&1 || \
+	  (test -s $(BUILD)/5_eco.access && openroad -no_init -exit -threads 8 flow/eco.tcl > $(LOGS)/5_4_eco_again.log 2>&1) || \
+	  (tail -20 $(LOGS)/5_4_eco.log $(LOGS)/5_4_eco_again.log; exit 1)
 
 # FINISH
 finish: $(BUILD)/6_final.gds

@@ -60,6 +60,7 @@ proc place_new_cells {before} {
 }
 
 set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -148,6 +149,26 @@ if {$setup < 0 || $hold < $hold_goal || [dict size $slow_leaves] || [llength $sh
     repair_timing -setup -setup_margin 5
   }
   repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+
+  # REMAINING HOLD
+  # Repair leaves a few endpoints under the goal, such as a register file's read enable whose clock
+  # arrives 44 ps after the launching flop's. Each gets BUFx2 buffers in front of its pin, one at a
+  # time and at most three, while setup stays positive.
+  set hold_fixes 0
+  set hold_pins [lmap path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max $hold_goal] {
+    get_full_name [$path pin]
+  }]
+  foreach pin $hold_pins {
+    for {set count 0} {$count < 3} {incr count} {
+      if {[get_property [get_pins $pin] slack_min] >= $hold_goal} break
+      set name hold_eco_[incr hold_fixes]
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pin] -buffer_name $name -net_name ${name}_net
+      if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
+        error "eco: the hold buffer before $pin broke setup"
+      }
+    }
+    puts [format "eco: %s hold %.1f ps after %d buffers" $pin [get_property [get_pins $pin] slack_min] $count]
+  }
   place_new_cells $before
   check_placement -verbose
 
@@ -165,6 +186,37 @@ if {$setup < 0 || $hold < $hold_goal || [dict size $slow_leaves] || [llength $sh
       }
     }
   }
+  # ACCESS
+  # The router can stop on a pin that the round left alone, whose access the old wires around it
+  # block (DRT-1231). The stage then records the pin and make runs it again, and in that session
+  # every net of the cells within 2 um of the pin loses its wires too.
+  set access_file $build/5_eco.access
+  if {[file exists $access_file]} {
+    set file [open $access_file]
+    set access_pins [lsort -unique [lsearch -all -inline -not [split [read $file] "\n"] ""]]
+    close $file
+    foreach pin $access_pins {
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst eq "NULL"} {
+        error "eco: no instance for the pin $pin"
+      }
+      set box [$inst getBBox]
+      set reach [expr {2 * $units}]
+      foreach other [$block getInsts] {
+        set near [$other getBBox]
+        if {[$near xMax] < [$box xMin] - $reach || [$near xMin] > [$box xMax] + $reach
+            || [$near yMax] < [$box yMin] - $reach || [$near yMin] > [$box yMax] + $reach} continue
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+          }
+        }
+      }
+      puts "eco: nets of the cells around $pin routed again for its access"
+    }
+  }
+
   foreach net [dict values $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -179,27 +231,17 @@ if {$setup < 0 || $hold < $hold_goal || [dict size $slow_leaves] || [llength $sh
   # pin's access next to a new cell (DRT-1231). That net loses its wires too and the round is
   # routed again, at most three times.
   set route_command [list detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1]
-  for {set attempt 1} {1} {incr attempt} {
-    set failed [catch {tee -variable route_log $route_command} message]
-    if {!$failed} break
+  if {[catch {tee -variable route_log $route_command} message]} {
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-    if {$attempt == 3 || ![llength $pins]} {
+    if {![llength $pins]} {
       error $message
     }
-    global_route -start_incremental
+    set file [open $access_file a]
     foreach {line pin} $pins {
-      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-      if {$inst eq "NULL"} {
-        error "eco: no instance for the pin $pin"
-      }
-      set net [[$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]] getNet]
-      puts "eco: [$net getName] routed again for the access of $pin"
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
+      puts $file $pin
     }
-    global_route -end_incremental
+    close $file
+    error "eco: [expr {[llength $pins] / 2}] pins without access recorded in $access_file for the next session"
   }
   foreach net $split_nets {
     $net setSigType CLOCK
