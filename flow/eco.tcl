@@ -151,9 +151,13 @@ if {$setup < 0 || $hold < $hold_goal || [dict size $slow_leaves] || [llength $sh
   repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 
   # REMAINING HOLD
-  # Repair leaves a few endpoints under the goal, such as a register file's read enable whose clock
-  # arrives 44 ps after the launching flop's. Each gets BUFx2 buffers in front of its pin, one at a
-  # time and at most three, while setup stays positive.
+  # Repair times the design on placement estimates, which read a register file's read enable at
+  # 10.5 ps where the routed wires give 1.8 ps (its clock arrives 44 ps after the launching flop's).
+  # On the routed wires again, each endpoint under the goal gets BUFx2 buffers in front of its pin,
+  # one at a time and at most three, while setup stays positive.
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/5_route.spef
+  }
   set hold_fixes 0
   set hold_pins [lmap path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max $hold_goal] {
     get_full_name [$path pin]
