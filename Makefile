@@ -253,10 +253,10 @@ views-commit:
 	for file in $(VIEW_TEXT); do cp $(VIEWS)/$$file $(COMMITTED_VIEWS)/$$file; done
 
 # VIEW CHECK
-# The committed LEF against the database's pins and keep-out, and the Liberty models' port arcs
+# The built LEF against the database's pins and keep-out, and the Liberty models' port arcs
 # against the design's own timing on its SPEF at SS and FF, one session a corner and mode.
 VIEW_CHECK_DATABASE ?= $(BUILD)/6_final.odb
-VIEW_CHECK_VIEWS ?= $(COMMITTED_VIEWS)
+VIEW_CHECK_VIEWS ?= $(VIEWS)
 
 view-check:
 	scripts/view_check.sh $(VIEW_CHECK_DATABASE) $(VIEW_CHECK_VIEWS) $(BUILD)/view_check

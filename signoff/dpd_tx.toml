@@ -24,6 +24,20 @@ modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
+# HAND-OFF VIEWS
+# The text views committed in views/ must equal those that make views writes from the final database.
+[[rebuilt]]
+committed = "views/dpd_tx.lef"
+built = "build/dpd_tx/views/dpd_tx.lef"
+
+[[rebuilt]]
+committed = "views/dpd_tx_*.sdc"
+built = "build/dpd_tx/views/dpd_tx_*.sdc"
+
+[[rebuilt]]
+committed = "views/dpd_tx_*.lib"
+built = "build/dpd_tx/views/dpd_tx_*.lib"
+
 # MACROS
 [[macro]]
 name = "fakeram7_256x32"
