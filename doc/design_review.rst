@@ -51,8 +51,8 @@ First review
      - high
      - A fifth trunk leg of matched delay (an ICG with a register-held enable) clocks the controller and the
        slot-strobe port registers. The trees below all five legs are balanced.
-     - Own clock script on the routed design: controller leaf pins 270.2 to 294.1 ps at SS, domain skew
-       58.5 ps (Clock trunk, Measured arrivals).
+     - Own clock script on the routed design: controller leaf pins 261.3 to 282.8 ps at SS, domain skew
+       50.3 ps (Clock trunk, Measured arrivals).
    * - R5
      - The interpolator and modulator strip drawn level with the keep-out would start at 70 to 76% density.
      - high
@@ -89,8 +89,8 @@ First review
      - Ordinary tree synthesis puts the 14 SRAM clock pins on a macro tree about 150 ps before their flops.
      - medium
      - SRAM clock pins are taken off before tree synthesis and joined to their region's register tree after.
-     - Own clock script on the routed design: SRAM clock pins counted among the 11,756 pins within the
-       domain's 58.5 ps skew at SS (Clock trunk, Measured arrivals).
+     - Own clock script on the routed design: SRAM clock pins counted among the 11,757 pins within the
+       domain's 50.3 ps skew at SS (Clock trunk, Measured arrivals).
    * - R11
      - The pass at samples 0 to 2 and 1,023 read samples outside the capture.
      - low

@@ -238,6 +238,19 @@ frozen netlist the scan-inserted cells take 10,663 um² (runs: Placement at one 
 That gives 51.81% starting utilisation. A later RTL change needs a reason from a report, a review
 or a failing test, and moves the outline only through this computation.
 
+Three RTL changes came after the freeze, each with its reason.
+
+- ``dpd_adapt_control``: a clear of ``adapt_enable`` discards the capture and any update not yet
+  swapped in (review finding S7, a pass could train on an old capture).
+- ``dpd_ring_output``: busy and error responses queue four deep in request order (review finding
+  S8, a second immediate response was dropped).
+- ``dpd_capture``: the feedback write enables are decoded into a vector before the macro loop,
+  with the same function, because Icarus 13 rejects the comparison against the genvar and the
+  four-state reset simulation had to compile an edited copy.
+
+A generic Yosys synthesis of the three modules alone counts 14, 119 and -1 cells more than at
+the freeze. That is well below one row of the outline, so the outline stays as frozen.
+
 The regions follow the data flow. The gain tables sit in the top-left between the predistorter
 and the adaptation, in facing pairs across channels that hold the table-port logic. The capture
 region takes the top-right under the observation pins, with the four feedback macros in a row and
@@ -316,6 +329,248 @@ stages, and the squares and root of the magnitude index six, which costs only la
 read (218 ps typical, 240 ps with its 10% derate) goes straight into a register beside the macro.
 The sub-modulator loop has one add on every register-to-register path. Hold uncertainty is 8 ps
 at FF. SLVT is held to 35% of the cells, so LVT is the base.
+
+Timing exceptions
+-----------------
+
+Every exception of the two modes bounds or removes paths that start or end at an asynchronous port
+or cross between the three clocks. We counted the endpoints that each one covers on the routed
+database with ``scripts/exception_report.tcl`` (``make exception-report``, one session for each
+mode at SS, with the extracted SPEF). A path delay stays in force and the paths that it names are
+listed. A hold false path is taken out in turn and the paths that it named are listed, with those
+that carry no hold check. A case constant is counted by the endpoints that are timed without it
+and not with it. For every endpoint the launch and capture clocks of the worst named path are
+compared, and the same-clock column counts those that are equal.
+
+- No exception covers a path that is launched and captured by the same clock. Every covered path
+  either starts at a port without an input delay, ends at a port without an output delay, or
+  crosses between two of the clocks.
+- The hold false paths on the ports cover paths that have no hold check in OpenSTA even without
+  them, because these ports carry no input or output delay in their mode. They remove nothing in
+  this timer.
+- The functional mode's reset bound also ends at pins where the ``test_mode`` constant stops the
+  path, which the timer lists as internal endpoints.
+- In the shift mode, the ``test_mode`` constant stops OpenSTA from passing the clock through the
+  gates, which would leave 22,208 endpoints untimed, 22,194 of them inside one clock. The
+  constant is a mode setting and not a path exception. The flow's shift sessions and these counts
+  take it off, since the gates are open in that mode, and sign-off times those registers with it
+  in place.
+
+In all, 147 endpoints in the functional mode and 2,657 in the shift mode are covered by a path
+exception at SS. Sign-off counts 5,748 excepted endpoints of 50,083 timed ones over both modes and
+its corners (runs: Closure run). Most of the shift figure is the reset bound, because in that mode the resets come
+straight from the pins to the synchronous reset logic of every region.
+
+.. list-table:: Exceptions of the functional mode, SS, closure database
+   :header-rows: 1
+
+   * - mode
+     - exception
+     - endpoints
+     - same clock
+     - reason
+   * - func
+     - ``set_case_analysis 0 [get_ports scan_en]``
+     - 0
+     - 0
+     - The scan flops take D.
+   * - func
+     - ``set_case_analysis 0 [get_ports test_mode]``
+     - 0
+     - 0
+     - Clock gates follow their enables and resets come through the synchronisers.
+   * - func
+     - ``set_max_delay 940 -ignore_clock_latency -from [get_ports {rst_core_n rst_obs_n rst_ring_n}]``
+     - 10
+     - 0
+     - Each reset input asserts asynchronously and is released through its own synchroniser, so it is bounded to one core period and has no hold check.
+   * - func
+     - ``set_false_path -hold -from [get_ports {rst_core_n rst_obs_n rst_ring_n}]``
+     - 10
+     - 0
+     - Asynchronous reset input, no hold check.
+   * - func
+     - ``set_max_delay 940 -ignore_clock_latency -from [get_ports {scan_in[*]}]``
+     - 16
+     - 0
+     - The scan inputs are held static and the scan outputs are not read while scan_en is low, so they are bounded like asynchronous ports.
+   * - func
+     - ``set_false_path -hold -from [get_ports {scan_in[*]}]``
+     - 16
+     - 0
+     - Static scan input, no hold check.
+   * - func
+     - ``set_max_delay 940 -ignore_clock_latency -to [get_ports {scan_out[*]}]``
+     - 16
+     - 0
+     - Scan output not read in this mode, bounded like an asynchronous output.
+   * - func
+     - ``set_false_path -hold -to [get_ports {scan_out[*]}]``
+     - 16
+     - 0
+     - Scan output not read in this mode, no hold check.
+   * - func
+     - ``set_max_delay 940 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_obs]``
+     - 18
+     - 0
+     - clk_core, clk_obs and clk_ring are asynchronous. Each crossing enters a two-flop synchroniser or is data held stable behind one, so its delay is bounded to one core period and it has no hold check.
+   * - func
+     - ``set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_obs]``
+     - 18
+     - 0
+     - Asynchronous crossing to the observation side, no hold check.
+   * - func
+     - ``set_max_delay 940 -ignore_clock_latency -from [get_clocks clk_obs] -to [get_clocks clk_core]``
+     - 2
+     - 0
+     - Asynchronous crossing from the observation side, bounded to one core period.
+   * - func
+     - ``set_false_path -hold -from [get_clocks clk_obs] -to [get_clocks clk_core]``
+     - 2
+     - 0
+     - Asynchronous crossing from the observation side, no hold check.
+   * - func
+     - ``set_max_delay 940 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]``
+     - 35
+     - 0
+     - Asynchronous crossing to the ring node, bounded to one core period.
+   * - func
+     - ``set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]``
+     - 35
+     - 0
+     - Asynchronous crossing to the ring node, no hold check.
+   * - func
+     - ``set_max_delay 940 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]``
+     - 50
+     - 0
+     - Asynchronous crossing from the ring node, bounded to one core period.
+   * - func
+     - ``set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]``
+     - 50
+     - 0
+     - Asynchronous crossing from the ring node, no hold check.
+
+.. list-table:: Exceptions of the shift mode, SS, closure database
+   :header-rows: 1
+
+   * - mode
+     - exception
+     - endpoints
+     - same clock
+     - reason
+   * - shift
+     - ``set_case_analysis 1 [get_ports scan_en]``
+     - 0
+     - 0
+     - The scan flops take SI.
+   * - shift
+     - ``set_case_analysis 1 [get_ports test_mode]``
+     - 22208
+     - 22194
+     - Clock gates are held open and resets come straight from the pins.
+   * - shift
+     - ``set_max_delay 940 -ignore_clock_latency -from $functional_inputs``
+     - 281
+     - 0
+     - While the chains shift, the functional inputs are held and the functional outputs are not read, so each is bounded like an asynchronous port.
+   * - shift
+     - ``set_false_path -hold -from $functional_inputs``
+     - 281
+     - 0
+     - Held functional input, no hold check.
+   * - shift
+     - ``set_max_delay 940 -ignore_clock_latency -to $functional_outputs``
+     - 18
+     - 0
+     - Unread functional output, bounded like an asynchronous output.
+   * - shift
+     - ``set_false_path -hold -to $functional_outputs``
+     - 18
+     - 0
+     - Unread functional output, no hold check.
+   * - shift
+     - ``set_max_delay 940 -ignore_clock_latency -from [get_ports {rst_core_n rst_obs_n rst_ring_n}]``
+     - 2323
+     - 0
+     - Each reset input asserts asynchronously and is released through its own synchroniser, so it is bounded to one core period and has no hold check.
+   * - shift
+     - ``set_false_path -hold -from [get_ports {rst_core_n rst_obs_n rst_ring_n}]``
+     - 2323
+     - 0
+     - Asynchronous reset input, no hold check.
+   * - shift
+     - ``set_max_delay 940 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_obs]``
+     - 18
+     - 0
+     - clk_core, clk_obs and clk_ring are asynchronous. Each crossing enters a two-flop synchroniser or is data held stable behind one, so its delay is bounded to one core period and it has no hold check.
+   * - shift
+     - ``set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_obs]``
+     - 18
+     - 0
+     - Asynchronous crossing to the observation side, no hold check.
+   * - shift
+     - ``set_max_delay 940 -ignore_clock_latency -from [get_clocks clk_obs] -to [get_clocks clk_core]``
+     - 2
+     - 0
+     - Asynchronous crossing from the observation side, bounded to one core period.
+   * - shift
+     - ``set_false_path -hold -from [get_clocks clk_obs] -to [get_clocks clk_core]``
+     - 2
+     - 0
+     - Asynchronous crossing from the observation side, no hold check.
+   * - shift
+     - ``set_max_delay 940 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]``
+     - 35
+     - 0
+     - Asynchronous crossing to the ring node, bounded to one core period.
+   * - shift
+     - ``set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]``
+     - 35
+     - 0
+     - Asynchronous crossing to the ring node, no hold check.
+   * - shift
+     - ``set_max_delay 940 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]``
+     - 50
+     - 0
+     - Asynchronous crossing from the ring node, bounded to one core period.
+   * - shift
+     - ``set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]``
+     - 50
+     - 0
+     - Asynchronous crossing from the ring node, no hold check.
+
+Hold buffers
+------------
+
+The final database of the closure run (runs: Closure run) holds 6,010 hold buffers (``hold<N>``)
+from the flow's hold repairs. We classified each by the endpoints that it serves, traced forward
+through the buffers and any logic below it, with ``scripts/hold_buffers.py`` (``make hold-buffers``). The
+crossings are the first stages of the ``dpd_sync`` and ``dpd_reset_sync`` flops. 1,261 buffers reach
+their endpoints through logic.
+
+.. list-table:: Hold buffers by the endpoints that they serve, closure database
+   :header-rows: 1
+
+   * - endpoint class
+     - buffers
+   * - SRAM macro inputs
+     - 929
+   * - scan inputs
+     - 4,256
+   * - output ports
+     - 0
+   * - crossings
+     - 0
+   * - other flop inputs
+     - 325
+   * - more than one class
+     - 500
+   * - all
+     - 6,010
+
+Most of the buffers pad the scan links. The SI checks of the scan flops are timed in the
+functional mode too, since the ``scan_en`` constant removes no check (table above), and a link
+from one flop's QN to the next SI has almost no delay. No buffer serves a crossing, since the crossings carry no hold check.
 
 Units
 =====

@@ -7,16 +7,16 @@ dpd_tx,bench_rxslot_end_ns,25297
 dpd_tx,bench_rxslot_start_ns,10777
 dpd_tx,bench_stream_end_ns,22347
 dpd_tx,bench_stream_start_ns,10597
-dpd_tx,cell_area_um2,12065.9
+dpd_tx,cell_area_um2,12063.7
 dpd_tx,core_area_um2,31903.4
 dpd_tx,die_area_um2,33510.2
-dpd_tx,excepted_endpoints,5686
+dpd_tx,excepted_endpoints,5748
 dpd_tx,exceptions,32
-dpd_tx,hold_slack_ns,0.005449
+dpd_tx,hold_slack_ns,0.007912
 dpd_tx,max_delays_ns,0.94
 dpd_tx,period_ns,0.941176
-dpd_tx,power_mw,105.309
-dpd_tx,setup_slack_ns,0.023019
-dpd_tx,synth_cells,76747
-dpd_tx,timed_endpoints,49977
-dpd_tx,wire_length_um,394877
+dpd_tx,power_mw,105.412
+dpd_tx,setup_slack_ns,0.027952
+dpd_tx,synth_cells,76460
+dpd_tx,timed_endpoints,50083
+dpd_tx,wire_length_um,394358
