@@ -107,3 +107,21 @@ stage, and area is the standard-cell area. A dash means that the stage was not r
      - 0
      - 0
      - 12,066
+   * - closure
+     - 2d08797, from RTL
+     - GDS, ECO and ``make signoff`` with a whole sign-off run (PASS, 28 passed)
+     - +28.0
+     - 0.0
+     - +7.9 (shift, FF)
+     - 0
+     - 0
+     - 12,064
+   * - clean-make-signoff
+     - 2d08797 in a fresh clone
+     - ``make signoff`` from an empty build folder (PASS, 27 passed; view check failed for want of committed views)
+     - +28.0
+     - 0.0
+     - +7.9 (shift, FF)
+     - 0
+     - 0
+     - 12,064

@@ -7,81 +7,105 @@ core cycle to the serializer. A capture of the observation link and an indirect-
 engine keep the gain tables current, and a register ring node gives access to registers, tables and
 captures. The block is flat, in ASAP7, at 1.0625 GHz, with 14 SRAM macros.
 
-![Routed layout](doc/layout_final.png)
+![Cells of the final layout](doc/layout_cells.png)
 
-Routed layout (`make picture-final`): the six gain tables top left, the feedback and reference
-captures top right, the keep-out bottom right, the supply straps over the whole core. Flops are
-coloured by unit: predistorter green, interpolator yellow, modulator cyan, capture magenta,
-adaptation red, controller dark green, ring node purple, ingress blue.
+Final layout without wires, straps or fill (`make picture-cells`): the six gain tables top left, the
+feedback and reference captures top right, the keep-out bottom right. Flops are coloured by unit:
+predistorter green, interpolator yellow, modulator cyan, capture magenta, adaptation red, controller
+dark green, ring node purple, ingress blue. The routed picture with the supply straps is
+doc/layout_final.png (`make picture-final`).
 
-**Status: signed off.** `signoff run signoff/dpd_tx.toml` gave SIGNOFF PASS (28 checks passed, none
-pending) on the routed GDS of c6c8cdc, in both modes at every corner, and every own check of the
-project passes on the same database (runs: Final sign-off run). The RTL is frozen at e6ad7fb.
+**Status: signed off, not yet released.** `make signoff` in a fresh clone of 2d08797, with build/
+linked to an empty folder, rebuilt the design from RTL to GDS and gave SIGNOFF PASS (27 checks
+passed, none pending, the die-area goal included; `lock` was not applicable in a clone outside
+the workspace that holds the locked limits, and passed in the project's checkout) in both modes at every corner (runs: Clean make
+signoff). Every own check passed except the view check, which at that commit read committed views
+that did not exist yet. The views were committed at b41c86c, and on the same database the view
+check passes and `signoff run --release` gives SIGNOFF PASS with 30 checks, the committed views
+and the record among them. Release 1.0 waits for one `make signoff` in a fresh clone of the
+release commit. The RTL is frozen at e6ad7fb, with three changes after freeze for review findings
+S7 and S8 and for the four-state simulation (Floorplan in the plan).
 
 ## Targets and measured figures
 
+Each figure comes from `make signoff` of 2d08797 (runs: Closure run, Clean make signoff), unless
+the row says otherwise.
+
 | item | target | measured | from | state |
 |---|---|---|---|---|
-| sign-off verdict, both modes | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | c6c8cdc, `signoff run` (runs: Final sign-off run) | met |
-| setup at SS, 28 ps uncertainty, 5% OCV | 0 ps or more | +23.0 ps func, +124.4 ps shift | as above | met |
-| hold at SS and FF, 8 ps uncertainty | 0 ps or more | +5.4 ps func (FF), +5.4 ps shift (FF), +8.9 ps shift (SS) | as above | met |
-| clock-pin slew at TT | 60 ps or less | 54.5 ps | as above | met |
-| output throughput | 8 bits a cycle | 8.000 | as above, bench `workload` | met |
-| adaptation pass, lanes times cycles | 6,500 or less | 6,322 (1 lane) | as above, bench `workload` | met |
-| coverage of lines and branches | 90% | 98.9% and 97.3% | as above | met |
-| static IR drop | 3% per rail or less | 1.52% VDD, 1.50% VSS (workload at SS) | as above | met |
-| clk_core insertion delay, every flop and macro pin | 350 ps or less | 294.1 ps SS, 197.8 ps FF | c6c8cdc, `make clock-report` (runs: Final sign-off run) | met |
-| clk_core skew, gated and ungated | 80 ps or less | 58.5 ps SS, 41.1 ps FF | as above | met |
-| regional gate output arrivals | within 25 ps | 6.1 ps SS, 11.6 ps FF | as above | met |
-| clk_obs insertion and skew | 350 ps, 80 ps | 142.8 ps and 75.3 ps SS, 98.9 ps and 56.5 ps FF | as above | met |
-| receive-slot standard-cell power | 15% of full load or less | 7.02% (2.18 of 31.09 mW, SS) | c6c8cdc, `make rxslot-power` (runs: Final sign-off run) | met |
-| SLVT share | 35% of cells or less | 9.30% (8,505 of 91,474 cells) | c6c8cdc, `make area-report` (runs: Final sign-off run) | met |
-| scan chains | 16, each in one clock domain | 16 of 16 pass the shift simulation, 12,034 flops | c6c8cdc, `make scan-shift` (runs: Final sign-off run) | met |
-| control outputs after reset | never unknown | none unknown, full reset and each reset alone | `make reset-x` on the frozen RTL | met |
-| starting utilisation without the keep-out | 52% | 51.81%; die 231.552 x 144.720 um (33,510 um²) | 52c4822, `make place` (runs: Placement at one lane) | met, fixed at RTL freeze |
-| cells | about 48,000 planned, 96,000 ceiling | 76,747 after synthesis, 86,698 placed | c6c8cdc, `signoff run` | over plan, under ceiling |
+| sign-off verdict, both modes | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed in the clean clone, 28 in the checkout | `signoff run` | met |
+| die area | 33,511 um² or less (outline fixed at RTL freeze) | 33,510.2 um² (231.552 x 144.720 um) | `signoff run`, goal | met |
+| setup at SS, 28 ps uncertainty, 5% OCV | 0 ps or more | +28.0 ps func, +155.4 ps shift | `signoff run` | met |
+| hold at SS and FF, 8 ps uncertainty | 0 ps or more | +10.5 ps func (FF), +7.9 ps shift (FF), +26.0 ps (SS) | `signoff run` | met |
+| hold margin for flat timing in the chip (Integration notes) | 6 ps beyond the uncertainty at FF | +10.5 ps func, +7.9 ps shift | `signoff run` | met |
+| clock-pin slew at TT | 60 ps or less | 44.8 ps | `signoff run` | met |
+| output throughput | 8 bits a cycle | 8.000 | `signoff run`, bench `workload` | met |
+| adaptation pass, lanes times cycles | 6,500 or less | 6,322 (1 lane) | `signoff run`, bench `workload` | met |
+| coverage of lines and branches | 90% | 98.7% and 97.0% | `signoff run` | met |
+| static IR drop | 3% per rail or less | 1.52% (9.5 mV, workload at SS) | `signoff run` | met |
+| clk_core insertion delay, every flop and macro pin | 350 ps or less | 290.5 ps SS, 196.6 ps FF | `make clock-report` | met |
+| clk_core skew, gated and ungated | 80 ps or less | 50.3 ps SS, 37.8 ps FF | `make clock-report` | met |
+| regional gate output arrivals | within 25 ps | 4.5 ps SS, 8.8 ps FF (five gates) | `make clock-report` | met |
+| clk_obs insertion and skew | 350 ps, 80 ps | 138.1 ps and 25.0 ps SS, 95.0 ps and 23.7 ps FF | `make clock-report` | met |
+| clock leaves split by the ECO | none | none (442 leaves, clock pins 49.1 ps SS, 42.9 ps FF routed) | `make clock-report`, ECO log | met |
+| receive-slot standard-cell power | 15% of full load or less | 7.06% (2.20 of 31.20 mW, SS) | `make rxslot-power` | met |
+| SLVT share | 35% of cells or less | 9.69% (8,840 of 91,270 cells, taps included) | `make area-report` | met |
+| utilisation without the keep-out | 52% at the start | 48.96% of the final core (51.81% at the start) | `make area-report` | as frozen |
+| scan chains | 16, each in one clock domain | 16 of 16 pass the shift simulation, 12,061 flops | `make scan-shift` | met |
+| control outputs after reset | never unknown | none unknown, full reset and each reset alone, on the RTL as it is | `make reset-x` | met |
+| cells | about 48,000 planned, 96,000 ceiling | 76,460 after synthesis, 86,494 placed | `signoff run` | over plan, under ceiling |
 | in-band SQNR of the modulator | no target | 19.3 dB block-parallel against 46.7 dB serial | 90bef1e, `python3 model/sqnr.py` | finding S5 |
 
-Each figure names the commit and the run that made it. The run records are under runs/, listed by
-title in the table of runs.
+The run records are under runs/, listed by title in the table of runs.
 
 ## What is closed and what is open
 
 Closed:
 
-- Every unit and macro is in at full size, and the RTL is frozen at e6ad7fb with the outline above
-  (Floorplan in the plan).
-- The routed design passes the whole sign-off run in both modes: testbench on RTL and on both
-  netlists from random and all-ones starts, coverage, mutants (50 of 50), equivalence, crossings,
-  timing at SS, TT and FF, electrical rules, placement, routing, grid, IR drop, DRC and LVS.
-- The flow runs from the netlist to GDS under make in about 70 minutes on 8 threads, including
-  shift-mode hold repair after the tree and a scripted timing ECO on the routed database (clock leaf
-  splitting and hold repair in both modes, with only the touched nets routed again).
-- The project's own checks run in `make signoff` with a failing case each: the clock report, the
-  scan shift simulation, the four-state reset simulation, receive-slot power and the area report.
-- `make views` writes the hand-off views, with a Liberty model for each corner and mode written in
-  a session of its own (Integration, Hand-off views).
+- Every unit and macro is in at full size. The RTL was frozen at e6ad7fb with the outline above,
+  and the three changes after freeze each have their reason in the plan and in the review table.
+- Review findings S7 (a clear of `adapt_enable` discards the capture and any update not yet
+  swapped in) and S8 (busy and error responses queue in request order) are fixed, with unit tests
+  that fail on the old RTL and bench runs (Design review).
+- One `make signoff` in a fresh clone rebuilds the design from RTL to GDS, runs the sign-off
+  command and the own checks, and took 155 minutes with the thread counts pinned. It repeats
+  exactly: the final netlist, the DEF and the text views of the clean run equal those of the
+  project's checkout byte for byte.
+- The margins that the previous sign-off left thin were fixed in the clock stage and the ECO
+  stages (runs: Closure run): leaves are built to meet the routed clock-pin slew, so the ECO splits
+  none; the ungated `clk_obs` branch is padded to the gated mean; `clk_ring` enters through a buffer
+  at its port; hold keeps at least 6 ps beyond the uncertainty at FF in both modes.
+- The timing section of the plan tabulates every exception of each mode with the endpoints that it
+  covers (none covers a path inside one clock), and the clock trunk notes tabulate the five gate
+  enables with their gating checks at SS and FF.
+- The hand-off views are built by `make views`, the text views (LEF, Liberty, SDC) are committed in
+  views/ and named under `[[rebuilt]]`, and the view check compares the models' port arcs with the
+  block's own timing at SS and FF and the LEF with the database (Integration notes).
 - CI runs the function checks with coverage, the unit tests, the reset simulation, the flow to
   placement with `signoff --early`, the floorplan check and the area report, each with its failing
-  case (16 steps, about 21 minutes in a fresh clone of c6c8cdc).
+  case (16 steps, 25 minutes in a fresh clone of 8a5379b).
 
 Open, and noticed but left alone:
 
-- `make signoff` as one command has not been run from a clean checkout. Its steps ran one by one
-  on the build that made the figures above.
+- Release 1.0 is not declared: `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of the
+  commit with the committed views has not been run. The release trial on the identical database
+  passed (runs: Clean make signoff).
+- The `clk_ring` port now drives only its entry buffer, but that buffer drives the same 110 um of
+  wire to the root buffer, whose input sees 127.6 ps at SS. No limit applies there, and a repeater
+  was not tried.
+- The ECO's router stops on a pin without access (DRT-1231) on a flop that the round did not touch,
+  and make runs the stage a second time with the nets around that pin routed anew. The cause of the
+  lost access was not found.
 - The SRAM views are typical-only, so the macro figures (macro clock pins, macro power, drop) are
   estimates.
-- clk_obs skew is 75.3 ps at SS against 80 ps: on the routed wires the ungated synchroniser branch
-  arrives about 50 ps before the gated one, where placement estimates had it padded level.
-- The clk_ring port drives its root buffer over about 110 um, with 192.5 ps of slew at that input
-  at SS. No limit applies there, and the clock pins meet sign-off's.
+- The hold margin for flat timing in the chip rests on figures for another block; dpd_tx was not
+  timed flat in a top.
 - The platform's FF release of the RVT SIMPLE cells differs from the SS one in a few arcs
   (HAxp5, XNOR2x1, XOR2xp5), and OpenROAD warns about them whenever both corners are loaded.
-- Icarus 13 cannot compile one genvar comparison in `dpd_capture.sv`, so the reset simulation
-  compiles a copy with the same comparison written with a cast. The RTL is frozen and unchanged.
-- Design review findings S5 (block-parallel modulator SQNR), S6 (cell count), S7 (stale capture
-  after `adapt_enable` is cleared) and S8 (a dropped ring response) stay open in the review table.
-- `runs/signoff.csv` is written by `signoff run --record` and holds the figures of the final run.
+- Design review findings S5 (block-parallel modulator SQNR) and S6 (cell count) stay open.
+- A ring master that keeps more than four requests waiting loses the fifth busy or error response;
+  a full response queue is specified but not tested.
+- `runs/signoff.csv` is written by `signoff run --record` and holds the figures of the closure run.
 
 ## Layout of the repository
 
@@ -93,6 +117,7 @@ Open, and noticed but left alone:
 | tests/ | unit tests (tests/units/), the reset and scan benches, testbench vectors and failing cases (tests/cases/) |
 | constraints/ | SDC for the functional and scan-shift modes |
 | flow/ | the Tcl flow, one script a stage, and the hand-off views |
+| views/ | the committed text views (LEF, Liberty, SDC), written by `make views` |
 | scripts/ | CI, `make signoff`, and the project's own checks |
 | signoff/ | the sign-off configuration, the specification's locked limits and the pending list |
 | doc/ | the specification (plan.rst), interface, design review and integration notes |
@@ -109,7 +134,7 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME` (default /opt/orfs/flow).
 | command | what it does |
 |---|---|
 | `make ci` | the test command: what CI runs (about 25 minutes) |
-| `make signoff` | the flow to GDS, the whole sign-off run, every own check and the views (about two hours) |
+| `make signoff` | the flow to GDS, the views, the whole sign-off run and every own check (about two and a half hours); `SIGNOFF_FLAGS=--record` or `--release` go to the sign-off command |
 | `make synth`, `make floorplan`, `make place` | the flow to placement, into build/dpd_tx/ |
 | `make cts`, `make route`, `make eco`, `make finish` | clock tree with shift-mode hold, routing, timing ECO, fill and GDS |
 | `make views` | the hand-off views (GDS, LEF, Liberty for each corner and mode, netlists, SPEF, SDC) |
@@ -119,7 +144,10 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME` (default /opt/orfs/flow).
 | `make rxslot-power` | receive-slot against full-load standard-cell power (`make test-rxslot-power`) |
 | `make area-report` | utilisation without the keep-out and the SLVT share (`make test-area`) |
 | `make check` | the floorplan check on the placed database (`make check-fails`) |
-| `make picture`, `make picture-final` | the placed and the routed layout pictures |
+| `make picture`, `make picture-cells`, `make picture-final` | the placed layout, the final cells (the picture above) and the routed layout |
+| `make views-commit` | copies the built text views into views/ |
+| `make view-check` | the models' port arcs and the LEF against the routed design (`make test-view-check`) |
+| `make exception-report`, `make gate-report`, `make hold-buffers` | the tables of exceptions, gate enables and hold buffers (`make test-tables`) |
 | `signoff run signoff/dpd_tx.toml --only lock,design,bench` | the testbench under sign-off |
 | `tests/units/NAME/run.sh` | one unit test |
 | `python3 model/gen_vectors.py` | regenerates the testbench vectors in tests/cases/ |
