@@ -1,16 +1,16 @@
 Clock trunk
 ===========
 
-``clk_core`` reaches about 11,760 flop and macro clock pins through a trunk that we place by script
+``clk_core`` reaches about 11,760 flop and macro clock pins through a trunk placed by script
 and five gates, one for each region and one for the controller. Ordinary tree synthesis runs only
-below the gates. The clock structure is built by the clock tree stage of the flow, and our clock
+below the gates. The clock structure is built by the clock tree stage of the flow, and the project's clock
 report measures it against the targets of the specification.
 
 Entry and trunk
 ---------------
 
-The port is on the bottom edge at x = 171.66 um, just left of the keep-out. We place every trunk
-cell at a computed point and legalise it afterwards.
+The port is on the bottom edge at x = 171.66 um, just left of the keep-out. Every trunk cell is
+placed at a computed point and legalised afterwards.
 
 .. list-table::
    :header-rows: 1
@@ -121,7 +121,7 @@ Each regional gate's enable is a flop of the slot sequencer in the controller th
 no logic between, and the controller leg's gate takes the enable flop that ``rst_core_n`` sets.
 The ICG's setup and hold arcs on ENA are checked against its CLK pin, which is the leg's trunk-tap
 clock, so the early clock of the specification is the one that the check sees. The ``clk_obs``
-gate takes its enable from the synchronised flop ``gate_en_obs_sync``. We measured the checks on the closure run's
+gate takes its enable from the synchronised flop ``gate_en_obs_sync``. The checks were measured on the closure run's
 routed database in the functional mode with ``scripts/gate_report.tcl`` (``make gate-report``, one
 session for each corner, with the extracted SPEF). The gate report traces every start point
 behind ENA through any logic and fails when one is not a register.
@@ -185,7 +185,7 @@ Every enable meets setup by more than half a period at SS. The least hold slack 
 Measured arrivals
 -----------------
 
-We measured the final routed database of the closure run with our clock report
+The final routed database of the closure run was measured with the project's clock report
 (``make clock-report``), one session for each corner and mode, on the extracted wires read back
 from the SPEF (runs: Closure run). The figures are late rising arrivals from the port, with the 5%
 derate of the constraints. Both modes gave the same figures, since the gates are open in either.

@@ -105,7 +105,7 @@ Operation
   transmit slot of L cycles then takes exactly L/4 samples. With ``bb_valid`` held high the
   two-entry skid buffer takes one or two samples more in each slot.
 - ``LOOP_DELAY`` sets the start of the feedback capture in observation samples after the request.
-  For a loop of D observation samples (PA, fiber and observation receiver) we program D - 1, which
+  For a loop of D observation samples (PA, fiber and observation receiver) the top programs D - 1, which
   centres the synchroniser's uncertainty in the lag search's window of one sample either way.
 - The observation link delivers samples at the reference scale. The block applies no gain before
   indexing the tables with the feedback.
@@ -154,8 +154,10 @@ registers, with a minimum delay of 0 ps outside the block. In the shift mode the
 read, and each is bounded to 940 ps with no hold check. The resets are bounded to 940 ps with no
 hold check in both modes, because each is released through its own synchroniser.
 
-Hold inside a block reads 4 to 6 ps worse when the block is timed flat in a top, so the flow
-repairs hold until at least 6 ps remain beyond the 8 ps uncertainty at FF in both modes. The worst
+On another ASAP7 block, hold inside the block read 4 to 6 ps worse when it was timed flat in a
+top than when it was timed alone (the sign-off command's closing notes), so the flow repairs hold
+until at least 6 ps remain beyond the 8 ps uncertainty at FF in both modes. dpd_tx itself has not
+been timed flat in a top. The worst
 hold slack inside the block is +10.5 ps at FF in the functional mode and +7.9 ps in the shift
 mode, at ``scan_in[14]`` (sign-off, Closure run). The budgets place the serializer's capturing
 edge at the mean arrival of the block's port registers, so a later serializer clock takes its
@@ -292,7 +294,7 @@ On the final database of the closure run (runs: Closure run) the LEF agrees with
 137 pins and on the keep-out, and the models pass on all 880 arcs compared. Setup and hold agree to
 within 0.01 ps. Clock to output is 0.2 to 0.7 ps early in the model at both corners (0.64 ps at
 most). Up to 0.5 ps
-of this is in ``write_timing_model``'s tables, which differ by as much from our own timing without
+of this is in ``write_timing_model``'s tables, which differ by as much from the block's own timing without
 the derate, and up to 0.2 ps (in the shift mode) is in the offsets.
 The same check on the models written before these changes fails on 874 of the 880 arcs. The
 table gives the worst arc of each port group as model / own timing, and the largest difference of
@@ -456,10 +458,17 @@ Known limitations
   uses that figure, so the earliest clock to output of the block's own timing is listed in the table
   above.
 - The 5% derate enters each model as a constant offset per arc, measured at the constraints' 4 fF
-  load. At other loads the clock-to-output tables keep the slope of the underated model, which we
-  worked out as about 2.4 ps optimistic at 23 fF at SS and did not check. The insertion-delay arcs
+  load. At other loads the clock-to-output tables keep the slope of the underated model, worked
+  out as about 2.4 ps optimistic at 23 fF at SS and not checked. The insertion-delay arcs
   carry no derate.
 - The TT models are written but not compared with the block's own timing.
+- dpd_tx has not been timed flat in a top. The 6 ps of hold left beyond the uncertainty rests on
+  figures measured on another block (Clocks and port budgets).
+- The power in the scan shift mode was not measured.
+- No mirrored instance has been placed or checked (Two instances).
+- A ring master that keeps more than four requests waiting at the node loses the fifth busy or
+  error response (Interface). The ring unit test checks that queued responses leave in request order; a full
+  queue is not tested.
 - The modulator's in-band SQNR is 19.3 dB at a full-scale tone, against 46.7 dB for a serial loop,
   a property of the block-parallel architecture (Modulator block and overlap in the plan). It stands
   as the open finding S5 in Design review.

@@ -64,7 +64,7 @@ interpolator output to ``ser_data`` (Modulator).
 Size and lane count
 ===================
 
-We counted the cells of each unit at the first synthesis, with each unit synthesised alone by
+The cells of each unit were counted at the first synthesis, with each unit synthesised alone by
 the flow's script at the slow corner (``flow/synth.tcl`` with the unit as top, macros as black
 boxes and counted as one cell each). The whole design at two lanes gave 85,781 cells in the
 flat synthesis of the same script.
@@ -93,8 +93,8 @@ flat synthesis of the same script.
    * - total at 1, 2 and 3 lanes
      - 79,162, 88,022, 96,398
 
-The planned size is about 48,000 cells. Every lane count lands above it, so we set
-``ADAPT_LANES`` to 1, which comes nearest. A complex multiplier of the form used here (four
+The planned size is about 48,000 cells. Every lane count lands above it, so
+``ADAPT_LANES`` is set to 1, which comes nearest. A complex multiplier of the form used here (four
 16-bit products, three pipeline stages) maps to about 8,000 cells, against the plan's estimate of
 5,500 for a whole lane. The predistorter, the adaptation lane and the adaptation's energy unit
 each hold one, and the two magnitude index units hold about 3,400 cells each. The figure is
@@ -137,7 +137,7 @@ Slots, guard and drain
 ======================
 
 The slot timing is specified cycle by cycle in Interface (Slot timing), and the controller's
-section derives its two counts. We restate the derivation here.
+section derives its two counts. The derivation is restated here.
 
 The guard is 8 cycles. From the cycle of a transmit strobe at the port, the strobe register and
 then the gate enables and the swap request take two cycles, the first edge of a stopped region
@@ -323,8 +323,8 @@ Timing budget
 =============
 
 At SS, 0.63 V and 100 C, a core period of 941 ps less 28 ps of setup uncertainty, about 45 ps of 5%
-derate, a scan flop's setup and clock-to-output (about 110 ps) leaves about 750 ps, and we plan
-about 650 ps of logic a stage after placement. The 16-bit multipliers therefore take three
+derate, a scan flop's setup and clock-to-output (about 110 ps) leaves about 750 ps, and the plan
+allows about 650 ps of logic a stage after placement. The 16-bit multipliers therefore take three
 stages, and the squares and root of the magnitude index six, which costs only latency. An SRAM
 read (218 ps typical, 240 ps with its 10% derate) goes straight into a register beside the macro.
 The sub-modulator loop has one add on every register-to-register path. Hold uncertainty is 8 ps
@@ -334,7 +334,7 @@ Timing exceptions
 -----------------
 
 Every exception of the two modes bounds or removes paths that start or end at an asynchronous port
-or cross between the three clocks. We counted the endpoints that each one covers on the routed
+or cross between the three clocks. The endpoints that each one covers were counted on the routed
 database with ``scripts/exception_report.tcl`` (``make exception-report``, one session for each
 mode at SS, with the extracted SPEF). A path delay stays in force and the paths that it names are
 listed. A hold false path is taken out in turn and the paths that it named are listed, with those
@@ -543,7 +543,7 @@ Hold buffers
 ------------
 
 The final database of the closure run (runs: Closure run) holds 6,010 hold buffers (``hold<N>``)
-from the flow's hold repairs. We classified each by the endpoints that it serves, traced forward
+from the flow's hold repairs. Each is classified by the endpoints that it serves, traced forward
 through the buffers and any logic below it, with ``scripts/hold_buffers.py`` (``make hold-buffers``). The
 crossings are the first stages of the ``dpd_sync`` and ``dpd_reset_sync`` flops. 1,261 buffers reach
 their endpoints through logic.

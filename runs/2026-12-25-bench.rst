@@ -18,7 +18,7 @@ from 4,740 to 2,858.
 
 The first mutant run caught 48 of 50 and passed its bars, but left two survivors in the lag search:
 a low bit of the sequential comparison multiplier, and bit 4 of the smaller magnitude component.
-Both only matter when two lags are nearly tied. We added the run ``lagsearch``, whose captures give
+Both only matter when two lags are nearly tied. The run ``lagsearch`` was added, whose captures give
 an exact three-way tie and feedback samples near a magnitude step, and checks the lag and the pass
 against the bench's own reference. The next mutant run caught all 50.
 

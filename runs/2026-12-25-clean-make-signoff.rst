@@ -1,8 +1,8 @@
 Clean make signoff
 ==================
 
-Commit: 2d08797. We cloned the repository into a new folder, linked build/ to an empty folder
-under /var/cache and ran ``make signoff SIGNOFF_FLAGS=--record`` as one command, with the thread
+Commit: 2d08797. The repository was cloned into a new folder, build/ linked to an empty folder
+under /var/cache, and the clone ran ``make signoff SIGNOFF_FLAGS=--record`` as one command, with the thread
 counts that the Makefile pins (4 for most stages, 8 for routing, the ECO and finishing, ``-j 8``
 for the sign-off command).
 

@@ -7,7 +7,7 @@ placed database of the one-lane run built from c9c6da3, in which ``scan_en`` was
 Command: ``flow/cts.tcl`` on the placed database of the one-lane run, with ``BUILD`` set to a
 scratch folder, and ``scripts/clock_report.tcl`` on each result (SS, func, placement estimate).
 
-We built the trunk of the plan (entry buffer, centre buffer, one leg buffer for each of the five
+The trunk of the plan was built (entry buffer, centre buffer, one leg buffer for each of the five
 gates) and ordinary trees below the gates with ``clock_tree_synthesis -clk_nets``. The first
 attempts decided the cell flavour, the trunk shape and the way the trees are balanced against each
 other.
@@ -19,7 +19,7 @@ With one buffer at the entry and one at the die centre driving the five gates di
 differed only in wire length, but the centre buffer carried about 300 um of leg wire. The gate
 inputs arrived between 121 and 152 ps with slews up to 133 ps. With a leg buffer for each gate,
 standing 4 um from the centre towards its gate and sized for its leg, the five gate inputs arrived
-within 3 ps of each other with slews under 46 ps, for the same insertion. We kept the leg buffers.
+within 3 ps of each other with slews under 46 ps, for the same insertion. The leg buffers were kept.
 
 ::
 

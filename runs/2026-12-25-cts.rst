@@ -16,8 +16,8 @@ Timing
 
 Propagated clocks cost 53 ps of setup against the ideal clocks of placement, on 258 endpoints,
 the worst in the adaptation's read-modify-write pipeline of tap 1. Hold was short by 64 ps at the
-fast corner on 4,261 endpoints, the worst at the controller's slot-strobe register. We did not
-sort the hold endpoints by kind.
+fast corner on 4,261 endpoints, the worst at the controller's slot-strobe register. The hold
+endpoints were not sorted by kind.
 
 ::
 

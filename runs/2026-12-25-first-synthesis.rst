@@ -31,7 +31,7 @@ The flat synthesis at two lanes gave 85,781 cells, of which 11,307 um² of stand
      - 28,723 / 37,583 / 45,959
 
 Summed, that is 79,162, 88,022 and 96,398 cells at one, two and three lanes, so every lane count
-is above the planned 48,000 and one lane comes nearest. We set ``ADAPT_LANES`` to 1 in e6ad7fb.
+is above the planned 48,000 and one lane comes nearest. ``ADAPT_LANES`` was set to 1 in e6ad7fb.
 The flat synthesis at one lane then gave 76,761 cells (runs/2026-12-25-place-one-lane.rst).
 
 The excess is in the complex multipliers. A 16-bit complex product with four real products over

@@ -54,9 +54,9 @@ Timing on the global routes fell back from the 1 ps of setup slack after the tre
 
 Repair at global route did not finish. ``repair_timing -setup`` on the global routes ran for an
 hour (65 minutes of processor time, so almost all on one thread) without printing a second
-progress line, and we stopped it there. Detailed routing was therefore not started, and no routed
+progress line, and was stopped there. Detailed routing was therefore not started, and no routed
 database exists. The repair after the tree took 20 minutes for 258 endpoints on placement
-estimates. We take the incremental rerouting of each move to be the cause, but did not profile it.
+estimates. The incremental rerouting of each move is the likely cause; it was not profiled.
 
 The next run should reach global route with margin instead of repairing there. The wires lost
 35 ps against the placement estimates, so setup repair after the tree with a margin of about 40 ps,

@@ -354,7 +354,7 @@ Cycle counts
 
 With the request seen in cycle 0, the front starts at cycle T0, and the acknowledge rises at
 T0 + W · (1022 + lag) + 31 at three lanes and at T0 + W · (1022 + lag) + 35 at two and one
-lanes. T0 is set by the search. We measured the following in the unit testbench, counting the
+lanes. T0 is set by the search. The unit testbench measured the following, counting the
 cycles with req high and ack low.
 
 .. list-table::

@@ -127,7 +127,7 @@ distance 2k-1 from the centre. The taps at even distances are zero.
      - 2^-7
      - 2^6+2^3+2^2, 2^1-2^4, 2^1
 
-We designed both filters for a passband of ±0.375 of the input rate (±99.6 MHz, a 200 MHz
+Both filters are designed for a passband of ±0.375 of the input rate (±99.6 MHz, a 200 MHz
 channel). The passband edge is 0.1875 of the HB1 output rate and 0.09375 of the HB2 output rate.
 The model finds the minimax solution by a Remez exchange on the half-band's odd cosine terms.
 It then searches the nearby values of at most three signed powers of two each, keeping the

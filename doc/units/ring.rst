@@ -136,13 +136,13 @@ Time-out
 ~~~~~~~~
 
 If no acknowledge comes within 1,024 clk_ring cycles of rc_req rising, the node drops rc_req
-and answers error. rc_req is then high for exactly 1,024 cycles. We derive the bound from the
+and answers error. rc_req is then high for exactly 1,024 cycles. The bound follows from the
 core's slowest answer outside reset. The longest that the core can hold a ring access is a
 read of a capture buffer that the adaptation reads in every cycle, which can wait for at most
 one adaptation pass. A pass takes at most 6,500 core cycles at one lane, which is 6.12 us.
 The two synchronisers add three core cycles and three ring cycles, and the controller's
 decode and the capture port a few core cycles more, so the core answers within 6.2 us, about
-620 ring cycles. We take 1,024 cycles (10.24 us), a power of two that leaves 65% margin, so
+620 ring cycles. The bound is 1,024 cycles (10.24 us), a power of two that leaves 65% margin, so
 a time-out means that the core is in reset. A core in reset holds cr_ack low, and after its
 reset it ignores an rc_req that is already high, so a timed-out access is never answered
 late.
