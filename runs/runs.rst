@@ -125,3 +125,12 @@ stage, and area is the standard-cell area. A dash means that the stage was not r
      - 0
      - 0
      - 12,064
+   * - release-1.0
+     - 875fe40 in a fresh clone
+     - ``make signoff SIGNOFF_FLAGS=--release`` from an empty build folder (PASS, 30 passed, lock, rebuilt and record included)
+     - +28.0
+     - 0.0
+     - +7.9 (shift, FF)
+     - 0
+     - 0
+     - 12,064

@@ -15,25 +15,23 @@ predistorter green, interpolator yellow, modulator cyan, capture magenta, adapta
 dark green, ring node purple, ingress blue. The routed picture with the supply straps is
 doc/layout_final.png (`make picture-final`).
 
-**Status: signed off, not yet released.** `make signoff` in a fresh clone of 2d08797, with build/
-linked to an empty folder, rebuilt the design from RTL to GDS and gave SIGNOFF PASS (27 checks
-passed, none pending, the die-area goal included; `lock` was not applicable in a clone outside
-the workspace that holds the locked limits, and passed in the project's checkout) in both modes at every corner (runs: Clean make
-signoff). Every own check passed except the view check, which at that commit read committed views
-that did not exist yet. The views were committed at b41c86c, and on the same database the view
-check passes and `signoff run --release` gives SIGNOFF PASS with 30 checks, the committed views
-and the record among them. Release 1.0 waits for one `make signoff` in a fresh clone of the
-release commit. The RTL is frozen at e6ad7fb, with three changes after freeze for review findings
-S7 and S8 and for the four-state simulation (Floorplan in the plan).
+**Status: released as 1.0 at 875fe40.** `make signoff SIGNOFF_FLAGS=--release` in a fresh clone
+of 875fe40, with build/ linked to an empty folder, rebuilt the design from RTL to GDS in 88 minutes
+and gave SIGNOFF PASS with 30 checks passed and nothing pending, in both modes at every corner,
+with `lock`, the committed views (`rebuilt`) and the record among them (runs: Release 1.0). Every
+own check passed, each with its failing case; the whole command took 141 minutes. The RTL is
+frozen at e6ad7fb, with three changes after freeze for review findings S7 and S8 and for the
+four-state simulation (Floorplan in the plan).
 
 ## Targets and measured figures
 
-Each figure comes from `make signoff` of 2d08797 (runs: Closure run, Clean make signoff), unless
-the row says otherwise.
+Each figure comes from the release run, `make signoff SIGNOFF_FLAGS=--release` of 875fe40 (runs:
+Release 1.0), unless the row says otherwise. Its database is byte for byte that of the closure run
+(runs: Closure run), whose record has the detail.
 
 | item | target | measured | from | state |
 |---|---|---|---|---|
-| sign-off verdict, both modes | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed in the clean clone, 28 in the checkout | `signoff run` | met |
+| sign-off verdict, both modes | SIGNOFF PASS with `--release` | SIGNOFF PASS, 30 checks passed, nothing pending | `signoff run --release` | met |
 | die area | 33,511 um² or less (outline fixed at RTL freeze) | 33,510.2 um² (231.552 x 144.720 um) | `signoff run`, goal | met |
 | setup at SS, 28 ps uncertainty, 5% OCV | 0 ps or more | +28.0 ps func, +155.4 ps shift | `signoff run` | met |
 | hold at SS and FF, 8 ps uncertainty | 0 ps or more | +10.5 ps func (FF), +7.9 ps shift (FF), +26.0 ps (SS) | `signoff run` | met |
@@ -67,10 +65,11 @@ Closed:
 - Review findings S7 (a clear of `adapt_enable` discards the capture and any update not yet
   swapped in) and S8 (busy and error responses queue in request order) are fixed, with unit tests
   that fail on the old RTL and bench runs (Design review).
-- One `make signoff` in a fresh clone rebuilds the design from RTL to GDS, runs the sign-off
-  command and the own checks, and took 155 minutes with the thread counts pinned. It repeats
-  exactly: the final netlist, the DEF and the text views of the clean run equal those of the
-  project's checkout byte for byte.
+- Release 1.0: one `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of 875fe40 rebuilds the
+  design from RTL to GDS, builds the views, runs the sign-off command with the release bars and
+  every own check, and took 141 minutes with the thread counts pinned. It repeats exactly: the
+  netlists, the DEF, the database and the text views of the release run equal those of the
+  project's checkout byte for byte (runs: Release 1.0).
 - The margins that the previous sign-off left thin were fixed in the clock stage and the ECO
   stages (runs: Closure run): leaves are built to meet the routed clock-pin slew, so the ECO splits
   none; the ungated `clk_obs` branch is padded to the gated mean; `clk_ring` enters through a buffer
@@ -83,13 +82,10 @@ Closed:
   block's own timing at SS and FF and the LEF with the database (Integration notes).
 - CI runs the function checks with coverage, the unit tests, the reset simulation, the flow to
   placement with `signoff --early`, the floorplan check and the area report, each with its failing
-  case (16 steps, 25 minutes in a fresh clone of 8a5379b).
+  case (16 steps, about 25 minutes in a fresh clone of 3b4731e).
 
 Open, and noticed but left alone:
 
-- Release 1.0 is not declared: `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of the
-  commit with the committed views has not been run. The release trial on the identical database
-  passed (runs: Clean make signoff).
 - The `clk_ring` port now drives only its entry buffer, but that buffer drives the same 110 um of
   wire to the root buffer, whose input sees 127.6 ps at SS. No limit applies there, and a repeater
   was not tried.
@@ -105,7 +101,39 @@ Open, and noticed but left alone:
 - Design review findings S5 (block-parallel modulator SQNR) and S6 (cell count) stay open.
 - A ring master that keeps more than four requests waiting loses the fifth busy or error response;
   a full response queue is specified but not tested.
-- `runs/signoff.csv` is written by `signoff run --record` and holds the figures of the closure run.
+- The power in the scan-shift mode was not measured, the TT timing models are not compared with
+  the block's own timing, and no mirrored instance has been placed or checked (Integration notes,
+  Known limitations).
+- `runs/signoff.csv` is written by `signoff run --record` and holds the figures of the closure run,
+  which the release run matched (23 of 23).
+
+## Releases
+
+### 1.0
+
+- Commit: 875fe40. `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of it, with build/
+  linked to an empty folder, rebuilt the design from RTL to GDS and gave SIGNOFF PASS with
+  30 checks passed and nothing pending (runs: Release 1.0). The commits after it change
+  documents and run records only.
+- Views: the text views in views/ (the LEF abstract, Liberty models for SS, TT and FF in the
+  functional and the scan-shift mode, and the SDC of each mode), which the release run's sign-off
+  found equal to the views it had just built (`rebuilt`, 9 of 9). GDS, the netlists with and
+  without supplies and the SPEF are build products of `make views` (build/dpd_tx/views/). The
+  integration notes give the pin orders, clocks, port budgets, power, supply straps, keep-out,
+  placement of two instances and the comparison of the models with the block's own timing.
+- Known limitations:
+  - The SRAM views are typical-only, so the figures at the macro pins, the macro power and the
+    drop are estimates.
+  - Design review finding S5: the block-parallel modulator's in-band SQNR is 19.3 dB against
+    46.7 dB for a serial loop. Finding S6: 76,460 cells after synthesis against the planned
+    48,000 (under the 96,000 ceiling).
+  - dpd_tx has not been timed flat in a top; the 6 ps of hold left beyond the uncertainty rests on
+    figures for another block. No mirrored instance has been placed or checked.
+  - The timing models carry the 5% derate as a constant offset per arc, measured at 4 fF; the TT
+    models are not compared with the block's own timing.
+  - A ring master that keeps more than four requests waiting loses the fifth busy or error
+    response; a full response queue is not tested.
+  - The power of the scan shift mode was not measured.
 
 ## Layout of the repository
 
