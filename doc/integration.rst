@@ -6,8 +6,9 @@ registers and ring protocol are specified in Interface.
 
 These notes describe release 1.0 (commit 875fe40). Their figures were measured on the final
 database of the closure run (runs: Closure run). The release run (runs: Release 1.0) rebuilt that
-database byte for byte in a fresh clone of 875fe40 and repeated every measurement behind them with
-the same results; its build wrote the committed views in views/ byte for byte.
+database byte for byte in a fresh clone of 875fe40 and repeated the sign-off run and every own
+check (clock report, view check, receive-slot power, area, scan shift, tables) with the same
+results; its build wrote the committed views in views/ byte for byte.
 
 Pin orders
 ----------
