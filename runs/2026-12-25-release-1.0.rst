@@ -90,8 +90,11 @@ What the run showed
   clk_core insertion 290.5 ps SS and 196.6 ps FF, skew 50.3 and 37.8 ps, gate tap spread 4.5 and
   8.8 ps; clk_obs 138.1 and 95.0 ps with skew 25.0 and 23.7 ps; receive-slot standard-cell power
   2.20 of 31.20 mW (7.06%); SLVT 9.69% of 91,270 cells; scan 16 of 16 chains, 12,061 flops.
-- CI (``.ci/run`` in a fresh clone with an empty HOME) passed 16 of 16 steps on 3b4731e, a
-  documents-only commit after 875fe40, in about 25 minutes.
+- CI (``.ci/run`` in a fresh clone with an empty HOME) passed 16 of 16 steps on 3b4731e and on
+  8a962ab, documents-only commits after 875fe40, in about 25 minutes each.
+- On the tree of 8a962ab, with the checkout's build (byte for byte that of the release run),
+  ``signoff run signoff/dpd_tx.toml --release -j 8`` gave SIGNOFF PASS with the same 30 checks and
+  the same figures.
 
 What went unchecked
 -------------------

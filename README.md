@@ -82,7 +82,7 @@ Closed:
   block's own timing at SS and FF and the LEF with the database (Integration notes).
 - CI runs the function checks with coverage, the unit tests, the reset simulation, the flow to
   placement with `signoff --early`, the floorplan check and the area report, each with its failing
-  case (16 steps, about 25 minutes in a fresh clone of 3b4731e).
+  case (16 steps, about 25 minutes in a fresh clone of 8a962ab).
 
 Open, and noticed but left alone:
 
