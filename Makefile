@@ -13,7 +13,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 SDC := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
 SETUP := flow/setup.tcl
 
-.PHONY: all synth floorplan place cts route eco finish clock-report test-clock exception-report gate-report hold-buffers test-tables check check-fails picture picture-cells picture-final views views-commit view-check test-view-check area-report test-area rxslot-power test-rxslot-power scan-shift test-scan reset-x test-reset-x signoff ci clean FORCE
+.PHONY: all synth floorplan place cts route eco finish clock-report test-clock exception-report gate-report hold-buffers test-tables check check-fails picture picture-cells picture-final views views-commit view-check test-view-check area-report test-area rxslot-power test-rxslot-power shift-power test-shift-power scan-shift test-scan reset-x test-reset-x signoff ci clean FORCE
 all: place
 
 # INPUT STAMPS
@@ -283,6 +283,15 @@ rxslot-power: $(BUILD)/6_final.gds
 
 test-rxslot-power: $(BUILD)/6_final.gds
 	tests/cases/rxslot_power_full_load/run.sh $(BUILD)/6_final.v $(BUILD)/6_final.odb $(BUILD)/6_final.spef
+
+# SCAN-SHIFT POWER
+# Power at SS in the shift mode at 100 MHz, without vectors: every scan flop's output changes in half
+# the cycles, and OpenSTA propagates that through the logic. An estimate, not a check of a limit.
+shift-power: $(BUILD)/6_final.gds
+	DATABASE=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final.spef openroad -no_init -exit scripts/shift_power.tcl
+
+test-shift-power: $(BUILD)/6_final.gds
+	tests/cases/shift_power_missing_spef/run.sh $(BUILD)/6_final.odb
 
 # SCAN SHIFT
 # A pattern through every chain of the final netlist, and the same check on a netlist with broken chains.

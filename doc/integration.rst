@@ -172,7 +172,7 @@ lateness out of the output hold slack of ``ser_data``.
 Power and supply
 ----------------
 
-.. list-table:: Power (Closure run)
+.. list-table:: Power (Closure run, and Scan-shift power for the shift mode)
    :header-rows: 1
 
    * - mode and run
@@ -181,8 +181,8 @@ Power and supply
      - 105.4 mW, of which 72.7 mW in the SRAMs and 3.0 mW leakage
    * - functional, receive slot at SS, standard cells only
      - 2.20 mW, against 31.20 mW at full load (7.06%)
-   * - scan shift
-     - not measured
+   * - scan shift at 100 MHz, SS, estimated without vectors (runs: Scan-shift power)
+     - 15.9 mW, of which 4.8 mW in the SRAMs and 2.9 mW leakage
 
 The SRAM figures rest on typical-only views and are estimates. At the workload's power the block's
 own static drop is 1.52% (9.55 mV) on the worse rail, under the SRAMs of the
@@ -470,7 +470,9 @@ Known limitations
 - The TT models are written but not compared with the block's own timing.
 - dpd_tx has not been timed flat in a top. The 6 ps of hold left beyond the uncertainty rests on
   figures measured on another block (Clocks and port budgets).
-- The power in the scan shift mode was not measured.
+- The power in the scan shift mode is estimated without vectors, with every scan flop's output
+  changing in half the cycles, and was not simulated. The capture cycles between shifts were not
+  estimated.
 - No mirrored instance has been placed or checked (Two instances).
 - A ring master that keeps more than four requests waiting at the node loses the fifth busy or
   error response (Interface). The ring unit test checks that queued responses leave in request order; a full

@@ -5,7 +5,7 @@ Commit: 875fe40. The repository was cloned into a new folder inside the workspac
 specification's locked limits, build/ was linked to an empty folder under /var/cache, and the clone
 ran ``make signoff SIGNOFF_FLAGS=--release`` as one command, with the thread counts that the
 Makefile pins (4 for most stages, 8 for routing, the ECO and finishing, ``-j 8`` for the sign-off
-command). The commits after 875fe40 change documents and run records only.
+command). The commits from 875fe40 to 8a962ab change documents and run records only.
 
 ::
 

@@ -52,6 +52,7 @@ Release 1.0), unless the row says otherwise. Its database is byte for byte that 
 | scan chains | 16, each in one clock domain | 16 of 16 pass the shift simulation, 12,061 flops | `make scan-shift` | met |
 | control outputs after reset | never unknown | none unknown, full reset and each reset alone, on the RTL as it is | `make reset-x` | met |
 | cells | about 48,000 planned, 96,000 ceiling | 76,460 after synthesis, 86,494 placed | `signoff run` | over plan, under ceiling |
+| scan-shift power, 100 MHz at SS | no target | 15.9 mW estimated without vectors (4.8 mW SRAMs) | `make shift-power`, after the release (runs: Scan-shift power) | estimate |
 | in-band SQNR of the modulator | no target | 19.3 dB block-parallel against 46.7 dB serial | 90bef1e, `python3 model/sqnr.py` | finding S5 |
 
 The run records are under runs/, listed by title in the table of runs.
@@ -101,8 +102,8 @@ Open, and noticed but left alone:
 - Design review findings S5 (block-parallel modulator SQNR) and S6 (cell count) stay open.
 - A ring master that keeps more than four requests waiting loses the fifth busy or error response;
   a full response queue is specified but not tested.
-- The power in the scan-shift mode was not measured, the TT timing models are not compared with
-  the block's own timing, and no mirrored instance has been placed or checked (Integration notes,
+- The power in the scan-shift mode is an estimate without vectors (runs: Scan-shift power), the
+  TT timing models are not compared with the block's own timing, and no mirrored instance has been placed or checked (Integration notes,
   Known limitations).
 - `runs/signoff.csv` is written by `signoff run --record` and holds the figures of the closure run,
   which the release run matched (23 of 23).
@@ -114,7 +115,8 @@ Open, and noticed but left alone:
 - Commit: 875fe40. `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of it, with build/
   linked to an empty folder, rebuilt the design from RTL to GDS and gave SIGNOFF PASS with
   30 checks passed and nothing pending (runs: Release 1.0). The commits after it change
-  documents and run records only.
+  documents and run records, and add the scan-shift power estimate (`make shift-power`), which
+  is not part of `make signoff` and changes no stage of the flow.
 - Views: the text views in views/ (the LEF abstract, Liberty models for SS, TT and FF in the
   functional and the scan-shift mode, and the SDC of each mode), which the release run's sign-off
   found equal to the views it had just built (`rebuilt`, 9 of 9). GDS, the netlists with and
@@ -133,7 +135,9 @@ Open, and noticed but left alone:
     models are not compared with the block's own timing.
   - A ring master that keeps more than four requests waiting loses the fifth busy or error
     response; a full response queue is not tested.
-  - The power of the scan shift mode was not measured.
+  - The power of the scan-shift mode was not measured at 1.0. After the release, `make
+    shift-power` estimated it on the release database without vectors: 15.9 mW at SS and 100 MHz
+    (runs: Scan-shift power).
 
 ## Layout of the repository
 
@@ -170,6 +174,7 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME` (default /opt/orfs/flow).
 | `make scan-shift` | a pattern through every scan chain of the final netlist (`make test-scan`) |
 | `make reset-x` | the four-state reset simulation in Icarus (`make test-reset-x`) |
 | `make rxslot-power` | receive-slot against full-load standard-cell power (`make test-rxslot-power`) |
+| `make shift-power` | scan-shift power at SS without vectors (`make test-shift-power`) |
 | `make area-report` | utilisation without the keep-out and the SLVT share (`make test-area`) |
 | `make check` | the floorplan check on the placed database (`make check-fails`) |
 | `make picture`, `make picture-cells`, `make picture-final` | the placed layout, the final cells (the picture above) and the routed layout |
