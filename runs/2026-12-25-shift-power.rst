@@ -1,7 +1,7 @@
 Scan-shift power
 ================
 
-Commit: the one after 4996b69, which adds ``scripts/shift_power.tcl``; on the final database of release 1.0
+Commit: 4d0fce5, which adds ``scripts/shift_power.tcl``, on the final database of release 1.0
 (the checkout's build, byte for byte that of the release run). ``make shift-power``: one
 OpenROAD session at SS on the final database with the extracted SPEF and the shift constraints,
 about a minute on one thread.

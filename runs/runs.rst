@@ -134,3 +134,12 @@ stage, and area is the standard-cell area. A dash means that the stage was not r
      - 0
      - 0
      - 12,064
+   * - shift-power
+     - 4d0fce5 on the release database
+     - scan-shift power at SS without vectors (15.9 mW, 4.8 mW in the SRAMs)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
