@@ -103,8 +103,8 @@ Open, and noticed but left alone:
 - A ring master that keeps more than four requests waiting loses the fifth busy or error response;
   a full response queue is specified but not tested.
 - The power in the scan-shift mode is an estimate without vectors (runs: Scan-shift power), the
-  TT timing models are not compared with the block's own timing, and no mirrored instance has been placed or checked (Integration notes,
-  Known limitations).
+  TT timing models are not compared with the block's own timing, and no mirrored instance has
+  been placed or checked (Integration notes, Known limitations).
 - `runs/signoff.csv` is written by `signoff run --record` and holds the figures of the closure run,
   which the release run matched (23 of 23).
 
