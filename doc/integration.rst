@@ -4,7 +4,7 @@ Integration notes
 These notes are for the chip team that places dpd_tx beside the serializer and its PLL. The ports,
 registers and ring protocol are specified in Interface.
 
-These notes describe release 1.0 (commit 875fe40). Their figures were measured on the final
+These notes describe release 1.0 (commit 875fe40) and, in Release 1.1, how 1.1 differs from it. Their figures were measured on the final
 database of the closure run (runs: Closure run). The release run (runs: Release 1.0) rebuilt that
 database byte for byte in a fresh clone of 875fe40 and repeated the sign-off run and every own
 check (clock report, view check, receive-slot power, area, scan shift, tables) with the same
@@ -251,6 +251,31 @@ The timing models are written one corner a session, because with several corners
 model takes the slow clock-to-output and hides hold at the top. They are written from the
 constraints without the port driving cell, the output load and the port budgets, so the ports see
 an ideal edge and the chip adds its own driver, load and budgets.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the lane inversion (Interface, Lane inversion): CTRL bit 2 ``ser_invert``
+complements ``ser_data``, and ID reads 0xD7D0_0101. It is the 1.0 layout with an ECO of 19 cells
+(runs: ECO 1.1), so the outline, pins, pin order, placement of every 1.0 cell and the clock tree are
+those of 1.0, and sign-off checks that they are ([frozen] in the 1.1 sign-off configuration).
+
+- The ports, the LEF abstract and the supply straps are unchanged. ``views-1.1/dpd_tx.lef`` equals
+  ``views/dpd_tx.lef`` byte for byte.
+- ``ser_data`` is still driven by its port registers on the same leaf, and its clock-to-output in
+  the timing models moved by less than 1 ps (0.93 ps at most, at SS). Every other arc of the 1.1
+  models lies within 1.15 ps of 1.0's. The largest moves are on the scan inputs and on
+  ``ser_data``, next to the rerouted nets.
+- The SDCs of 1.1 name a different ``clk_ring`` register as the reference pin of the ring input
+  budgets (``u_ring_node.response_data[20]`` for ``[10]``). Both registers are on the same leaf,
+  and the budgets are the same.
+- Hold at FF keeps more than 6 ps beyond the uncertainty in both modes: the worst of the block is
+  unchanged (+10.5 ps func, +7.9 ps shift), and the worst on a path that the change touches is
+  +17.0 ps.
+- Scan chain 5 has one flop more (840) and no longer inverts, because the new register sits in it
+  ahead of ``pd_bypass``. The test program must take the chain's length and polarity from 1.1's
+  netlist.
+- The power figures of 1.0 hold for 1.1 within 0.1 mW (105.42 against 105.41 mW).
 
 Timing models against the block
 -------------------------------

@@ -103,7 +103,8 @@ Ports
      - out
      - 8
      - clk_core
-     - sigma-delta output, bit 0 earliest in time, from a port register
+     - sigma-delta output, bit 0 earliest in time, from a port register, complemented while
+       ``ser_invert`` is set (Lane inversion)
    * - ``obs_data``
      - in
      - 32
@@ -195,7 +196,7 @@ which has no energy at fs/4, and every region but the controller and the ring no
    * - s' + 9
      - ``bb_ready`` low
    * - s' + 9 + D
-     - ``ser_data`` = 0x55, held through the receive slot
+     - ``ser_data`` = 0x55 (0xAA while ``ser_invert`` is set), held through the receive slot
 
 A transmit strobe at t after s' cancels the closing. For t up to s' + 6 no drain starts and the
 window is low for t - s' cycles. For t up to s' + 6 + D the drain is cut short and the idle
@@ -297,12 +298,12 @@ Registers are 32 bits at 16-bit word addresses.
    * - 0x0000
      - ID
      - RO
-     - 0xD7D0_0100
+     - 0xD7D0_0101 (release 1.0: 0xD7D0_0100)
    * - 0x0001
      - CTRL
      - RW
-     - bit 0 ``pd_bypass`` (reset 0), bit 1 ``adapt_enable`` (reset 0), bits 7:4 ``mu_shift``
-       (reset 4), other bits read 0
+     - bit 0 ``pd_bypass`` (reset 0), bit 1 ``adapt_enable`` (reset 0), bit 2 ``ser_invert``
+       (reset 0, release 1.1), bits 7:4 ``mu_shift`` (reset 4), other bits read 0
    * - 0x0002
      - STATUS
      - RO
@@ -375,6 +376,42 @@ answers error.
 After a core reset the tables are initialised once, tap 0 to unity (0x4000_0000) and taps 1
 and 2 to zero, in both copies. ``table_role`` is 0.
 
+Lane inversion
+--------------
+
+Release 1.1 can send the complement of its stream, for a serializer lane whose P and N are
+swapped on the board. While CTRL bit 2 ``ser_invert`` is set, every bit of ``ser_data`` is the
+complement of what release 1.0 sends in that cycle. This holds for the modulator output, the
+drain and the idle word, which becomes 0xAA. The inversion sits in front of the port register,
+so ``ser_data`` stays registered at the port with the same clock-to-output. In release 1.0,
+CTRL bit 2 reads 0 and a write to it has no effect.
+
+``ser_invert`` is a register of the controller, whose clock always runs, while the port
+register is clocked only while the chain runs. Let d be the cycle in which a ring write of
+CTRL is decided (Requests that meet, register file). ``ser_invert`` holds the new value from
+cycle d + 1, and ``ser_data`` shows it from the cycle after the chain's next edge. In every
+cycle ``ser_data`` carries the polarity that ``ser_invert`` had in the cycle before the chain's
+last edge, so it changes between two whole bytes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - write of ``ser_invert`` decided in cycle d
+     - first cycle of the new polarity on ``ser_data``
+   * - chain running in cycle d + 1 (transmit slot, drain)
+     - d + 2
+   * - chain stopped in a receive slot
+     - s + 3 on the idle word, s + 9 on the modulator output, for the next transmit strobe at s
+
+While the chain is stopped, ``ser_data`` holds the idle word of the old polarity, and a write
+that is undone before the chain runs again never shows. A transmit strobe that cancels the
+closing (Slot timing) keeps the chain running, so the first row applies.
+
+A core reset clears ``ser_invert`` at its first edge, which also opens the gates. At that edge
+a running port register takes the idle word with the old polarity, and a stopped one holds, so
+``ser_data`` may still be 0xAA in the cycle after the first edge. From the second edge on,
+which a reset of the minimum length includes, ``ser_data`` is 0x55.
+
 Adaptation cycle
 ----------------
 
@@ -445,6 +482,7 @@ Requests that meet
      - A ring read returns the value in the cycle of its decision. A CTRL or LOOP_DELAY write
        takes effect in the next cycle, except that ``mu_shift`` waits for the end of a refresh
        or pass and the loop delay used by the capture waits until no capture is in progress.
+       ``ser_invert`` reaches ``ser_data`` at the chain's next edge (Lane inversion).
    * - table or capture
      - ring, receive slot
      - Busy, from s' + 8 until s + 2.

@@ -143,3 +143,12 @@ stage, and area is the standard-cell area. A dash means that the stage was not r
      - -
      - -
      - -
+   * - eco-1.1
+     - the commit that adds eco/, on the release-1.0 database
+     - ECO 1.1 to GDS, ``signoff run signoff/dpd_tx_eco.toml`` (19 cells added, none moved, 43 nets rerouted)
+     - +28.0
+     - 0.0
+     - +7.9 (shift, FF)
+     - 0
+     - 0
+     - 12,067

@@ -67,8 +67,9 @@ awk '
 # SIMULATION BUILD
 # The model code is compiled without optimisation. The largest file alone takes minutes at -O1, and
 # both windows still simulate in about a minute.
-bench=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))") \
-  || fail "no bench files in design.json"
+design_json=${DESIGN_JSON:-design.json}
+bench=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['bench']['files']))" "$design_json") \
+  || fail "no bench files in $design_json"
 sources="$work/models/cells_R.v $work/models/cells_L.v $work/models/cells_SL.v $(ls rtl/sim/*.sv)
   rtl/dpd_tx_pkg.sv $work/netlist.v $bench scripts/rxslot_activity.sv"
 build_command="verilator --binary --timing --trace-saif --trace-underscore -j 2 --timescale 1ns/1ps

@@ -30,7 +30,7 @@ The controller is built from five modules.
      - reference and feedback capture requests, obs gate wait, time-out, abandon count,
        synchronisers of ``fb_ack`` and ``fb_idle``
    * - ``dpd_regfile``
-     - CTRL and LOOP_DELAY, read multiplexer, ``pd_active`` and ``mu_shift``
+     - CTRL and LOOP_DELAY, read multiplexer, ``pd_active``, ``mu_shift`` and ``ser_invert``
    * - ``dpd_ring_core_port``
      - synchroniser of ``rc_req``, stale-request rule, decode, busy and error decisions,
        table and capture exchanges, held response
@@ -283,6 +283,11 @@ refresh or pass exchange is open, so one pass sees one step size. PASS_ERROR and
 and wrap. STATUS bit 4 is ``pass_req``, bit 5 is a capture in progress, and bit 6 is the
 gate-enable state.
 
+In release 1.1, CTRL bit 2 drives ``ser_invert`` straight from its register, so the bit holds
+from the cycle after the write's decision, and a core reset clears it. The modulator's port
+register takes it at the chain's next edge, which can be many cycles later while the gates are
+closed (Interface, section Lane inversion).
+
 Ring port
 ---------
 
@@ -353,7 +358,11 @@ driver on clk_ring. It covers:
   runs and while a swap is open. A monitor fails any pass whose capture started before the last
   clear and any swap of a pass that started before it. The inputs and outputs of
   ``dpd_adapt_control`` in these cases are replayed through ``AdaptControl`` in
-  ``model/controller.py``, which must agree in every cycle.
+  ``model/controller.py``, which must agree in every cycle;
+- in release 1.1, CTRL bit 2 written with the gates closed and open, its read-back beside the
+  other bits, writes of other registers and a refused write that leave it alone, the ID, and
+  its clear by a one-cycle reset. A monitor checks ``ser_invert`` in every cycle of the test
+  against the last register write of CTRL, one cycle after its decision.
 
 Monitors flag a request that rises while its acknowledge is high, one that falls before its
 acknowledge (captures aside), ring table and capture fields that change while requested, a

@@ -25,15 +25,16 @@ dpd_mod_output    1      byte selection and the ser_data port register
 Ports
 -----
 
-========  ===  =====  =======  ===========================================================
-port      dir  width  clock    use
-========  ===  =====  =======  ===========================================================
-clk       in   1      clk_mod  gated core clock of the mod region
-rst_n     in   1      clk_mod  synchronous reset
-u_data    in   96     clk_mod  eight samples, phase p in bits [12p+11:12p], phase 0 first
-ser_idle  in   1      clk_mod  load the idle word 0x55 into ser_data
-ser_data  out  8      clk_mod  port register, bit 0 first in time, 1 means +3072
-========  ===  =====  =======  ===========================================================
+==========  ===  =====  =======  ===========================================================
+port        dir  width  clock    use
+==========  ===  =====  =======  ===========================================================
+clk         in   1      clk_mod  gated core clock of the mod region
+rst_n       in   1      clk_mod  synchronous reset
+u_data      in   96     clk_mod  eight samples, phase p in bits [12p+11:12p], phase 0 first
+ser_idle    in   1      clk_mod  load the idle word 0x55 into ser_data
+ser_invert  in   1      clk_ctl  complement every bit that the port register takes (release 1.1)
+ser_data    out  8      clk_mod  port register, bit 0 first in time, 1 means +3072
+==========  ===  =====  =======  ===========================================================
 
 Loop
 ----
@@ -151,6 +152,10 @@ no energy at fs/4. The loops and the schedule run on while ser_idle is high. Whe
 mod region's clock gate is closed, every register holds, and no cycle passes for the
 schedule. The loop states are never cleared outside a reset.
 
+In release 1.1 the port register takes the byte, the idle word included, XOR ser_invert on
+every bit. ser_invert comes from a register of the controller on the ungated leg. The XOR lies
+in front of the port register, so the port keeps its clock-to-output.
+
 Reset
 -----
 
@@ -205,12 +210,15 @@ test ``tests/units/modulator/run.sh`` builds the module with Verilator, writes i
 into build/modulator/ and compares ser_data after every edge, reset cycles included. Its
 cases are a full-scale tone, random extreme codes including -2048, a phase-jumping carrier
 that saturates both states in both directions, runs of ser_idle from one to 40 cycles, and
-a one-cycle reset in the middle of traffic with random u_data during the reset.
+a one-cycle reset in the middle of traffic with random u_data during the reset. Release 1.1
+adds a case with runs of ser_invert from one cycle on, across idle runs and the reset.
 
 A testbench of the whole chain needs these rules:
 
 * ser_data after edge G+43 holds input group G, bit 0 first.
 * ser_data is 0x55 after every edge at which rst_n is sampled low or ser_idle high, and after
   edges 0 to 42.
+* In release 1.1, every bit of ser_data is complemented after an edge at which ser_invert is
+  sampled high, in reset too.
 * A cycle in which the clock gate is closed does not count.
 * The modulator's input samples before reset are zero, whatever u_data carried.

@@ -15,45 +15,53 @@ predistorter green, interpolator yellow, modulator cyan, capture magenta, adapta
 dark green, ring node purple, ingress blue. The routed picture with the supply straps is
 doc/layout_final.png (`make picture-final`).
 
-**Status: released as 1.0 at 875fe40.** `make signoff SIGNOFF_FLAGS=--release` in a fresh clone
-of 875fe40, with build/ linked to an empty folder, rebuilt the design from RTL to GDS in 88 minutes
-and gave SIGNOFF PASS with 30 checks passed and nothing pending, in both modes at every corner,
-with `lock`, the committed views (`rebuilt`) and the record among them (runs: Release 1.0). Every
-own check passed, each with its failing case; the whole command took 141 minutes. The RTL is
-frozen at e6ad7fb, with three changes after freeze for review findings S7 and S8 and for the
-four-state simulation (Floorplan in the plan).
+**Status: released as 1.0 at 875fe40; 1.1 built and signed off, not yet released.**
+`make signoff SIGNOFF_FLAGS=--release` in a fresh clone of 875fe40, with build/ linked to an empty
+folder, rebuilt the design from RTL to GDS in 88 minutes and gave SIGNOFF PASS with 30 checks
+passed and nothing pending, in both modes at every corner, with `lock`, the committed views
+(`rebuilt`) and the record among them (runs: Release 1.0). Every own check passed, each with its
+failing case; the whole command took 141 minutes. The RTL is frozen at e6ad7fb, with three changes
+after freeze for review findings S7 and S8 and for the four-state simulation (Floorplan in the plan).
+
+Version 1.1 adds the serializer lane inversion (CTRL bit 2 `ser_invert`, ID 0xD7D0_0101) as an ECO
+of 19 cells on the final 1.0 database (`make eco`, runs: ECO 1.1). Its own configuration,
+`signoff/dpd_tx_eco.toml`, gave SIGNOFF PASS on the checkout's build with the layout of 1.0 frozen,
+and every own check passed on the 1.1 database. The release run of 1.1 in a fresh clone has not
+been made yet.
 
 ## Targets and measured figures
 
-Each figure comes from the release run, `make signoff SIGNOFF_FLAGS=--release` of 875fe40 (runs:
+The 1.0 figures come from the release run, `make signoff SIGNOFF_FLAGS=--release` of 875fe40 (runs:
 Release 1.0), unless the row says otherwise. Its database is byte for byte that of the closure run
-(runs: Closure run), whose record has the detail.
+(runs: Closure run), whose record has the detail. The 1.1 figures come from `make eco`, `signoff
+run signoff/dpd_tx_eco.toml` and the `eco-*` own checks on the checkout's build (runs: ECO 1.1);
+the state column holds for both.
 
-| item | target | measured | from | state |
-|---|---|---|---|---|
-| sign-off verdict, both modes | SIGNOFF PASS with `--release` | SIGNOFF PASS, 30 checks passed, nothing pending | `signoff run --release` | met |
-| die area | 33,511 um² or less (outline fixed at RTL freeze) | 33,510.2 um² (231.552 x 144.720 um) | `signoff run`, goal | met |
-| setup at SS, 28 ps uncertainty, 5% OCV | 0 ps or more | +28.0 ps func, +155.4 ps shift | `signoff run` | met |
-| hold at SS and FF, 8 ps uncertainty | 0 ps or more | +10.5 ps func (FF), +7.9 ps shift (FF), +26.0 ps (SS) | `signoff run` | met |
-| hold margin for flat timing in the chip (Integration notes) | 6 ps beyond the uncertainty at FF | +10.5 ps func, +7.9 ps shift | `signoff run` | met |
-| clock-pin slew at TT | 60 ps or less | 44.8 ps | `signoff run` | met |
-| output throughput | 8 bits a cycle | 8.000 | `signoff run`, bench `workload` | met |
-| adaptation pass, lanes times cycles | 6,500 or less | 6,322 (1 lane) | `signoff run`, bench `workload` | met |
-| coverage of lines and branches | 90% | 98.7% and 97.0% | `signoff run` | met |
-| static IR drop | 3% per rail or less | 1.52% (9.5 mV, workload at SS) | `signoff run` | met |
-| clk_core insertion delay, every flop and macro pin | 350 ps or less | 290.5 ps SS, 196.6 ps FF | `make clock-report` | met |
-| clk_core skew, gated and ungated | 80 ps or less | 50.3 ps SS, 37.8 ps FF | `make clock-report` | met |
-| regional gate output arrivals | within 25 ps | 4.5 ps SS, 8.8 ps FF (five gates) | `make clock-report` | met |
-| clk_obs insertion and skew | 350 ps, 80 ps | 138.1 ps and 25.0 ps SS, 95.0 ps and 23.7 ps FF | `make clock-report` | met |
-| clock leaves split by the ECO | none | none (442 leaves, clock pins 49.1 ps SS, 42.9 ps FF routed) | `make clock-report`, ECO log | met |
-| receive-slot standard-cell power | 15% of full load or less | 7.06% (2.20 of 31.20 mW, SS) | `make rxslot-power` | met |
-| SLVT share | 35% of cells or less | 9.69% (8,840 of 91,270 cells, taps included) | `make area-report` | met |
-| utilisation without the keep-out | 52% at the start | 48.96% of the final core (51.81% at the start) | `make area-report` | as frozen |
-| scan chains | 16, each in one clock domain | 16 of 16 pass the shift simulation, 12,061 flops | `make scan-shift` | met |
-| control outputs after reset | never unknown | none unknown, full reset and each reset alone, on the RTL as it is | `make reset-x` | met |
-| cells | about 48,000 planned, 96,000 ceiling | 76,460 after synthesis, 86,494 placed | `signoff run` | over plan, under ceiling |
-| scan-shift power, 100 MHz at SS | no target | 15.9 mW estimated without vectors (4.8 mW SRAMs) | `make shift-power`, after the release (runs: Scan-shift power) | estimate |
-| in-band SQNR of the modulator | no target | 19.3 dB block-parallel against 46.7 dB serial | 90bef1e, `python3 model/sqnr.py` | finding S5 |
+| item | target | 1.0 measured | 1.1 measured | from | state |
+|---|---|---|---|---|---|
+| sign-off verdict, both modes | SIGNOFF PASS with `--release` | SIGNOFF PASS, 30 checks passed, nothing pending | SIGNOFF PASS (dpd_tx-eco), not yet with `--release` | `signoff run --release` | met |
+| die area | 33,511 um² or less (outline fixed at RTL freeze) | 33,510.2 um² (231.552 x 144.720 um) | 33,510.2 um², unchanged | `signoff run`, goal | met |
+| setup at SS, 28 ps uncertainty, 5% OCV | 0 ps or more | +28.0 ps func, +155.4 ps shift | +28.0 ps func, +155.4 ps shift | `signoff run` | met |
+| hold at SS and FF, 8 ps uncertainty | 0 ps or more | +10.5 ps func (FF), +7.9 ps shift (FF), +26.0 ps (SS) | +10.5 ps func (FF), +7.9 ps shift (FF), +26.0 ps (SS) | `signoff run` | met |
+| hold margin for flat timing in the chip (Integration notes) | 6 ps beyond the uncertainty at FF | +10.5 ps func, +7.9 ps shift | +10.5 ps func, +7.9 ps shift; +17.0 ps on the changed paths | `signoff run` | met |
+| clock-pin slew at TT | 60 ps or less | 44.8 ps | 44.8 ps | `signoff run` | met |
+| output throughput | 8 bits a cycle | 8.000 | 8.000 | `signoff run`, bench `workload` | met |
+| adaptation pass, lanes times cycles | 6,500 or less | 6,322 (1 lane) | 6,322 (1 lane) | `signoff run`, bench `workload` | met |
+| coverage of lines and branches | 90% | 98.7% and 97.0% | 98.7% and 97.0% (patched sources) | `signoff run` | met |
+| static IR drop | 3% per rail or less | 1.52% (9.5 mV, workload at SS) | 1.52% (9.5 mV, workload at SS) | `signoff run` | met |
+| clk_core insertion delay, every flop and macro pin | 350 ps or less | 290.5 ps SS, 196.6 ps FF | 290.5 ps SS, 196.6 ps FF | `make clock-report` | met |
+| clk_core skew, gated and ungated | 80 ps or less | 50.3 ps SS, 37.8 ps FF | 50.4 ps SS, 37.8 ps FF | `make clock-report` | met |
+| regional gate output arrivals | within 25 ps | 4.5 ps SS, 8.8 ps FF (five gates) | 4.5 ps SS, 8.8 ps FF | `make clock-report` | met |
+| clk_obs insertion and skew | 350 ps, 80 ps | 138.1 ps and 25.0 ps SS, 95.0 ps and 23.7 ps FF | unchanged | `make clock-report` | met |
+| clock leaves split by the ECO | none | none (442 leaves, clock pins 49.1 ps SS, 42.9 ps FF routed) | none; the new register joins a clk_ctl leaf | `make clock-report`, ECO log | met |
+| receive-slot standard-cell power | 15% of full load or less | 7.06% (2.20 of 31.20 mW, SS) | 7.06% (2.20 of 31.21 mW, SS) | `make rxslot-power` | met |
+| SLVT share | 35% of cells or less | 9.69% (8,840 of 91,270 cells, taps included) | 9.68% (8,840 of 91,289 cells) | `make area-report` | met |
+| utilisation without the keep-out | 52% at the start | 48.96% of the final core (51.81% at the start) | 48.97% of the final core | `make area-report` | as frozen |
+| scan chains | 16, each in one clock domain | 16 of 16 pass the shift simulation, 12,061 flops | 16 of 16, 12,062 flops | `make scan-shift` | met |
+| control outputs after reset | never unknown | none unknown, full reset and each reset alone, on the RTL as it is | none unknown, on the patched RTL | `make reset-x` | met |
+| cells | about 48,000 planned, 96,000 ceiling | 76,460 after synthesis, 86,494 placed | 76,228 after synthesis of the patched RTL; 19 added by the ECO | `signoff run` | over plan, under ceiling |
+| scan-shift power, 100 MHz at SS | no target | 15.9 mW estimated without vectors (4.8 mW SRAMs) | not estimated | `make shift-power`, after the release (runs: Scan-shift power) | estimate |
+| in-band SQNR of the modulator | no target | 19.3 dB block-parallel against 46.7 dB serial | unchanged | 90bef1e, `python3 model/sqnr.py` | finding S5 |
 
 The run records are under runs/, listed by title in the table of runs.
 
@@ -85,7 +93,17 @@ Closed:
   placement with `signoff --early`, the floorplan check and the area report, each with its failing
   case (16 steps, about 25 minutes in a fresh clone of 8a962ab).
 
+- Version 1.1 (runs: ECO 1.1): the lane inversion is a patch set in eco/ that `make eco-source`
+  applies to a copy of the sources, with its own bench run, unit tests, coverage and mutants, and
+  an ECO stage (eco/ser_invert.tcl) on the final 1.0 database that adds 19 cells, moves none and
+  reroutes 43 nets. `signoff/dpd_tx_eco.toml` keeps the 1.0 ports, pins, pin order, outline,
+  placement and clock tree frozen, and passed on the checkout's build, as did every own check on
+  the 1.1 database. `make` still rebuilds the 1.0 database byte for byte: no 1.0 stage changed.
+
 Open, and noticed but left alone:
+
+- Release 1.1 is not declared: its `make signoff SIGNOFF_FLAGS=--release` in a fresh clone, which
+  now builds 1.0 and then the ECO and signs off both, has not been run.
 
 - The `clk_ring` port now drives only its entry buffer, but that buffer drives the same 110 um of
   wire to the root buffer, whose input sees 127.6 ps at SS. No limit applies there, and a repeater
@@ -109,6 +127,19 @@ Open, and noticed but left alone:
   which the release run matched (23 of 23).
 
 ## Releases
+
+### 1.1 (built, not yet released)
+
+- Change: CTRL bit 2 `ser_invert` sends the complement of every bit of `ser_data`, for a
+  serializer lane whose P and N are swapped on the board; ID reads 0xD7D0_0101 (Interface, Lane
+  inversion). An ECO of 19 cells on the 1.0 layout; no 1.0 cell moved (runs: ECO 1.1).
+- Views: the text views in views-1.1/, named under `[[rebuilt]]` of `signoff/dpd_tx_eco.toml`; the
+  LEF equals 1.0's, and the models' arcs lie within 1.15 ps of 1.0's (Integration notes, Release
+  1.1). GDS, netlists and SPEF are build products of `make eco-views` (build/dpd_tx_eco/views/).
+- Known limitations: those of 1.0 below, and scan chain 5 is one flop longer (840) and no longer
+  inverts. The bench cannot see from the ports in which cycle a ring write of CTRL is decided, so
+  that cycle is checked to the cycle only in the controller unit test. The release run is still to
+  be made, so no commit is named here yet.
 
 ### 1.0
 
@@ -149,7 +180,9 @@ Open, and noticed but left alone:
 | tests/ | unit tests (tests/units/), the reset and scan benches, testbench vectors and failing cases (tests/cases/) |
 | constraints/ | SDC for the functional and scan-shift modes |
 | flow/ | the Tcl flow, one script a stage, and the hand-off views |
-| views/ | the committed text views (LEF, Liberty, SDC), written by `make views` |
+| views/ | the committed text views (LEF, Liberty, SDC) of 1.0, written by `make views` |
+| views-1.1/ | the committed text views of 1.1, written by `make eco-views` |
+| eco/ | the 1.1 change: patches to RTL, model, bench and unit tests, the patched copy's design file, and the ECO stage |
 | scripts/ | CI, `make signoff`, and the project's own checks |
 | signoff/ | the sign-off configuration, the specification's locked limits and the pending list |
 | doc/ | the specification (plan.rst), interface, design review and integration notes |
@@ -166,7 +199,7 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME` (default /opt/orfs/flow).
 | command | what it does |
 |---|---|
 | `make ci` | the test command: what CI runs (about 25 minutes) |
-| `make signoff` | the flow to GDS, the views, the whole sign-off run and every own check (about two and a half hours); `SIGNOFF_FLAGS=--record` or `--release` go to the sign-off command |
+| `make signoff` | 1.0 from RTL to GDS with its views, sign-off run and own checks, then the 1.1 ECO with its own (about three and a half hours); `SIGNOFF_FLAGS=--record` or `--release` go to both sign-off runs |
 | `make synth`, `make floorplan`, `make place` | the flow to placement, into build/dpd_tx/ |
 | `make cts`, `make route`, `make eco`, `make finish` | clock tree with shift-mode hold, routing, timing ECO, fill and GDS |
 | `make views` | the hand-off views (GDS, LEF, Liberty for each corner and mode, netlists, SPEF, SDC) |
@@ -179,6 +212,11 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME` (default /opt/orfs/flow).
 | `make check` | the floorplan check on the placed database (`make check-fails`) |
 | `make picture`, `make picture-cells`, `make picture-final` | the placed layout, the final cells (the picture above) and the routed layout |
 | `make views-commit` | copies the built text views into views/ |
+| `make eco-source`, `make eco-synth`, `make eco-units` | the patched 1.1 sources in build/dpd_tx_eco/src, their synthesis and unit tests |
+| `make eco` | the 1.1 ECO on the final 1.0 database, to build/dpd_tx_eco/6_final.odb and GDS |
+| `make eco-views`, `make eco-views-commit`, `make eco-view-check` | the views of 1.1, copied into views-1.1/ and checked |
+| `make eco-paths`, `make eco-clock-report`, `make eco-scan-shift`, `make eco-reset-x`, `make eco-rxslot-power`, `make eco-area-report` | the own checks on 1.1 |
+| `signoff run signoff/dpd_tx_eco.toml` | the sign-off of 1.1 |
 | `make view-check` | the models' port arcs and the LEF against the routed design (`make test-view-check`) |
 | `make exception-report`, `make gate-report`, `make hold-buffers` | the tables of exceptions, gate enables and hold buffers (`make test-tables`) |
 | `signoff run signoff/dpd_tx.toml --only lock,design,bench` | the testbench under sign-off |
