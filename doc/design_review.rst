@@ -186,7 +186,7 @@ Findings from the first implementation
        answered once.
      - Unit test ``ring``: busy trains behind forwarded traffic, a read response meeting waiting busy
        responses, a core reset while they wait. ``ring``: back-to-back requests in a receive slot and in a
-       pass.
+       pass, and a full queue whose fifth busy response is dropped.
 
 Smaller points
 --------------

@@ -500,8 +500,10 @@ Known limitations
   estimated.
 - No mirrored instance has been placed or checked (Two instances).
 - A ring master that keeps more than four requests waiting at the node loses the fifth busy or
-  error response (Interface). The ring unit test checks that queued responses leave in request order; a full
-  queue is not tested.
+  error response (Interface). The bench's ring run fills the queue with two error and two busy
+  responses and checks that the fifth, busy, is dropped. With well-formed requests only, the queue
+  was not seen to hold more than two, and whether four busy responses can be queued at once was
+  not settled.
 - The modulator's in-band SQNR is 19.3 dB at a full-scale tone, against 46.7 dB for a serial loop,
   a property of the block-parallel architecture (Modulator block and overlap in the plan). It stands
   as the open finding S5 in Design review.

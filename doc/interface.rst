@@ -262,10 +262,15 @@ A read request has four bytes and a write request eight. An ok read response has
 and every other response two.
 
 - A node takes a request whose hop is 0. It forwards any other request with the hop
-  decremented, and every response (byte 0 bit 7 set) unchanged, one cycle later.
-- A response waits for a gap in the forwarded traffic.
+  decremented, and every response (byte 0 bit 7 set) unchanged, one cycle later while the node
+  sends nothing of its own.
+- A response of the node starts in a cycle in which no forwarded byte arrives or waits, after a
+  cycle with ``ring_out_valid`` low, and is sent without a break. Forwarded bytes that arrive
+  meanwhile follow in order, each packet after a cycle with the valid low, at most seven cycles
+  after they came in.
 - An unknown op or a request of the wrong length answers error.
-- A new request for the node while one is outstanding answers busy.
+- A new request for the node while one is outstanding answers busy. Busy is decided at the
+  request's first byte. A one-byte request answers error with tag 0.
 - Every request gets exactly one response while at most four requests to the node wait for
   their responses. The node queues up to four busy and error responses and sends them in the
   order of their requests. The response to the outstanding request is sent as soon as the core

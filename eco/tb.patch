@@ -272,7 +272,7 @@
      reg_read(REG_STATUS, data);
      check(data[ST_PD_ACTIVE] === 1'b0, "pd_active with pd_bypass set");
      reg_write(REG_CTRL, 32'h0000_0040);
-@@ -1803,6 +1809,7 @@
+@@ -1877,6 +1883,7 @@
        "ring":       test_ring();
        "fullscale":  test_fullscale();
        "lagsearch":  test_lagsearch();

@@ -152,3 +152,12 @@ stage, and area is the standard-cell area. A dash means that the stage was not r
      - 0
      - 0
      - 12,067
+   * - ring-full-queue
+     - the commit that adds it, bench on RTL
+     - ``ring`` run with a full response queue; three planted faults fail it
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

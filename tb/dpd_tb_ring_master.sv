@@ -192,6 +192,14 @@ module dpd_tb_ring_master (
     access(OP_WRITE, address, data, status, unused);
   endtask
 
+  // Reads for a node three hops on, back to back with one-cycle gaps. The train leaves the node no
+  // gap for a response of its own.
+  task automatic forward_train(input int packets);
+    for (int n = 0; n < packets; n++) begin
+      send(request_bytes(7'd3, OP_READ, 4'(n), 16'h0100 + 16'(n), 32'h0), 4);
+    end
+  endtask
+
   // Sends any byte string as a request and returns its response, if one comes.
   task automatic raw(input logic [MAX_BYTES*8-1:0] bytes, input int length, input int limit,
                      output bit found, output packet_t response);

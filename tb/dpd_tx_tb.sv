@@ -1236,6 +1236,79 @@ module dpd_tx_tb;
     end
   endtask
 
+  // FULL RESPONSE QUEUE
+  // Five requests to the node wait at once, and the busy response of the last finds four queued. One-byte
+  // requests come every two cycles and their errors leave every three, so eleven of them fill the queue.
+  // Each read that the node takes then waits behind a forwarded train until the core has answered, leaves in
+  // the first gap, and its six bytes hold the output while the requests behind it end.
+  localparam int QUEUE_TRAIN = 10;
+
+  // {status, tag} of the busy and error responses in request order, without busy 5
+  localparam logic [7:0] QUEUE_ORDER [16] = '{8'h20, 8'h20, 8'h20, 8'h20, 8'h20, 8'h20, 8'h20, 8'h20, 8'h20, 8'h20,
+                                              8'h20, 8'h20, 8'h12, 8'h13, 8'h20, 8'h20};
+
+  function automatic string byte_list(input logic [7:0] values [$]);
+    string text = "";
+    foreach (values[k]) text = {text, $sformatf(" %02h", values[k])};
+    return text;
+  endfunction
+
+  task automatic ring_full_queue();
+    ring_packet_t response;
+    logic [7:0] queued [$];
+    logic [7:0] accessed [$];
+    logic [7:0] wanted [$];
+    logic [31:0] data;
+    u_ring.responses.delete();
+    u_ring.forwarded.delete();
+
+    // fill with errors, then read 1 behind a train
+    repeat (11) u_ring.send({120'h0, 8'h00}, 1);
+    u_ring.send(u_ring.request_bytes(7'd0, 4'd1, 4'd1, REG_ID, 32'h0), 4);
+    u_ring.forward_train(QUEUE_TRAIN);
+
+    // read 1 leaves, reads 2 and 3 answer busy, read 4 is taken
+    u_ring.send({120'h0, 8'h00}, 1);
+    for (int tag = 2; tag <= 4; tag++) begin
+      u_ring.send(u_ring.request_bytes(7'd0, 4'd1, 4'(tag), REG_ID, 32'h0), 4);
+    end
+    u_ring.forward_train(QUEUE_TRAIN);
+
+    // read 4 leaves, two errors join busy 2 and 3, and busy 5 is the fifth waiting
+    u_ring.send({120'h0, 8'h00}, 1);
+    u_ring.send({120'h0, 8'h00}, 1);
+    u_ring.send(u_ring.request_bytes(7'd0, 4'd1, 4'd5, REG_ID, 32'h0), 4);
+    u_ring.idle(100);
+
+    // The read responses may fall anywhere among the queued ones, so each stream is checked on its own.
+    while (u_ring.responses.size() > 0) begin
+      response = u_ring.responses.pop_front();
+      if (response.bytes[15:12] == OK) begin
+        accessed.push_back(response.bytes[15:8]);
+        data = {response.bytes[23:16], response.bytes[31:24], response.bytes[39:32], response.bytes[47:40]};
+        check(response.length == 6 && data == ID_VALUE, $sformatf("full queue: read %0d answered 0x%08h in %0d bytes",
+                                                                   response.bytes[11:8], data, response.length));
+      end else begin
+        queued.push_back(response.bytes[15:8]);
+        check(response.length == 2, $sformatf("full queue: response %02h in %0d bytes", response.bytes[15:8],
+                                              response.length));
+      end
+    end
+    foreach (QUEUE_ORDER[k]) wanted.push_back(QUEUE_ORDER[k]);
+    check(byte_list(queued) == byte_list(wanted),
+          $sformatf("full queue: busy and error responses%s, expected%s", byte_list(queued), byte_list(wanted)));
+    wanted = '{8'h01, 8'h04};
+    check(byte_list(accessed) == byte_list(wanted),
+          $sformatf("full queue: read responses%s, expected%s", byte_list(accessed), byte_list(wanted)));
+    check(u_ring.forwarded.size() == 2 * QUEUE_TRAIN,
+          $sformatf("full queue: %0d of %0d forwarded packets", u_ring.forwarded.size(), 2 * QUEUE_TRAIN));
+    for (int n = 0; u_ring.forwarded.size() > 0; n = (n + 1) % QUEUE_TRAIN) begin
+      response = u_ring.forwarded.pop_front();
+      check(response.length == 4 && response.bytes[31:0] == {8'(n), 8'h01, 4'd1, 4'(n), 8'h02},
+            $sformatf("full queue: forwarded packet 0x%08h", response.bytes[31:0]));
+    end
+  endtask
+
   // Table words of both copies of each tap, and the other copy left alone.
   task automatic ring_tables();
     logic [31:0] data;
@@ -1445,6 +1518,7 @@ module dpd_tx_tb;
     ring_registers();
     ring_malformed();
     ring_forwarding();
+    ring_full_queue();
     wait_status(ST_GATES_OPEN, 1'b0, 10.0, "gates close after init");
     reg_read(table_address(1'b0, 0, 0), data, BUSY);
     reg_read(REG_REF_CAPTURE, data, BUSY);

@@ -229,8 +229,8 @@ ring reset inside a forwarded packet                                pass
 The busy trains check the forwarded packets, the access response and the busy responses each
 in their own order, with any interleaving between them, and the train with a read response
 first must leave two busy responses queued at once. The run ends with 312 passed, 0 failed.
-A full queue and the wait for the acknowledge to fall after the recovery time are not
-exercised. The top-level testbench
+The wait for the acknowledge to fall after the recovery time is not exercised here, and a full
+queue is exercised only by the top-level testbench's ring run. The top-level testbench
 must cover ring accesses to tables and captures during a receive slot and a pass, and each
 reset at its specified length during a ring access.
 

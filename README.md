@@ -118,8 +118,10 @@ Open, and noticed but left alone:
 - The platform's FF release of the RVT SIMPLE cells differs from the SS one in a few arcs
   (HAxp5, XNOR2x1, XOR2xp5), and OpenROAD warns about them whenever both corners are loaded.
 - Design review findings S5 (block-parallel modulator SQNR) and S6 (cell count) stay open.
-- A ring master that keeps more than four requests waiting loses the fifth busy or error response;
-  a full response queue is specified but not tested.
+- A ring master that keeps more than four requests waiting loses the fifth busy or error response.
+  Since 1.0, the bench's ring run fills the queue (two error and two busy responses) and checks
+  that the fifth is dropped and the four leave in request order; whether four busy responses can
+  be queued at once was not settled.
 - The power in the scan-shift mode is an estimate without vectors (runs: Scan-shift power), the
   TT timing models are not compared with the block's own timing, and no mirrored instance has
   been placed or checked (Integration notes, Known limitations).
