@@ -119,7 +119,7 @@ Open, and noticed but left alone:
   (HAxp5, XNOR2x1, XOR2xp5), and OpenROAD warns about them whenever both corners are loaded.
 - Design review findings S5 (block-parallel modulator SQNR) and S6 (cell count) stay open.
 - A ring master that keeps more than four requests waiting loses the fifth busy or error response.
-  Since 1.0, the bench's ring run fills the queue (two error and two busy responses) and checks
+  The bench's ring run now fills the queue (two error and two busy responses) and checks
   that the fifth is dropped and the four leave in request order; whether four busy responses can
   be queued at once was not settled.
 - The power in the scan-shift mode is an estimate without vectors (runs: Scan-shift power), the
@@ -167,7 +167,8 @@ Open, and noticed but left alone:
   - The timing models carry the 5% derate as a constant offset per arc, measured at 4 fF; the TT
     models are not compared with the block's own timing.
   - A ring master that keeps more than four requests waiting loses the fifth busy or error
-    response; a full response queue is not tested.
+    response; a full response queue was not tested at 1.0. The bench's ring run tests it since
+    (runs: Ring full response queue).
   - The power of the scan-shift mode was not measured at 1.0. After the release, `make
     shift-power` estimated it on the release database without vectors: 15.9 mW at SS and 100 MHz
     (runs: Scan-shift power).
