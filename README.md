@@ -47,7 +47,7 @@ the state column holds for both.
 | clock-pin slew at TT | 60 ps or less | 44.8 ps | 44.8 ps | `signoff run` | met |
 | output throughput | 8 bits a cycle | 8.000 | 8.000 | `signoff run`, bench `workload` | met |
 | adaptation pass, lanes times cycles | 6,500 or less | 6,322 (1 lane) | 6,322 (1 lane) | `signoff run`, bench `workload` | met |
-| coverage of lines and branches | 90% | 98.7% and 97.0% | 98.7% and 97.0% (patched sources) | `signoff run` | met |
+| coverage of lines and branches | 90% | 98.7% and 97.0% | 99.4% and 98.6% (patched sources, with the full-queue ring run) | `signoff run` | met |
 | static IR drop | 3% per rail or less | 1.52% (9.5 mV, workload at SS) | 1.52% (9.5 mV, workload at SS) | `signoff run` | met |
 | clk_core insertion delay, every flop and macro pin | 350 ps or less | 290.5 ps SS, 196.6 ps FF | 290.5 ps SS, 196.6 ps FF | `make clock-report` | met |
 | clk_core skew, gated and ungated | 80 ps or less | 50.3 ps SS, 37.8 ps FF | 50.4 ps SS, 37.8 ps FF | `make clock-report` | met |
