@@ -123,6 +123,25 @@ infinite slack on the scan paths, and was changed to take the constant off as th
    ser_data[0]$_SDFF_PP1_/D (SDFHx1_ASAP7_75t_L)           0.5  631.3
                                                          483.6   slack (MET)
 
+Whole sign-off on the checkout
+------------------------------
+
+After the ring test was added (c3ddc1d), ``make signoff`` ran in the checkout, whose 1.0 stages
+were current, so it rebuilt no layout and ran every sign-off and own check of both versions::
+
+   signoff: signoff passed in 1200 s
+   signoff: eco_synth passed in 149 s
+   signoff: eco_units passed in 79 s
+   signoff: eco_signoff passed in 1161 s
+   signoff: eco_paths passed in 166 s
+   signoff: eco_rxslot_power passed in 302 s
+   32 passed, 0 failed in 84 minutes
+   SIGNOFF PASS dpd_tx: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS dpd_tx-eco: 31 passed; not applicable: antenna, levels, faults
+
+The release run, the same command with ``SIGNOFF_FLAGS=--release`` in a fresh clone, was not made
+yet.
+
 What failed first
 -----------------
 
