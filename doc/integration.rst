@@ -4,11 +4,12 @@ Integration notes
 These notes are for the chip team that places dpd_tx beside the serializer and its PLL. The ports,
 registers and ring protocol are specified in Interface.
 
-These notes describe release 1.0 (commit 875fe40) and, in Release 1.1, how 1.1 differs from it. Their figures were measured on the final
-database of the closure run (runs: Closure run). The release run (runs: Release 1.0) rebuilt that
-database byte for byte in a fresh clone of 875fe40 and repeated the sign-off run and every own
-check (clock report, view check, receive-slot power, area, scan shift, tables) with the same
-results; its build wrote the committed views in views/ byte for byte.
+These notes describe release 1.0 (commit 875fe40) and, in Release 1.1, how 1.1 differs from it.
+Their figures were measured on the final database of the closure run (runs: Closure run). The
+release run (runs: Release 1.0) rebuilt that database byte for byte in a fresh clone of 875fe40
+and repeated the sign-off run and every own check (clock report, view check, receive-slot power,
+area, scan shift, tables) with the same results; its build wrote the committed views in views/
+byte for byte.
 
 Pin orders
 ----------

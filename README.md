@@ -27,8 +27,8 @@ Version 1.1 adds the serializer lane inversion (CTRL bit 2 `ser_invert`, ID 0xD7
 of 19 cells on the final 1.0 database (`make eco`, runs: ECO 1.1). Its own configuration,
 `signoff/dpd_tx_eco.toml`, gave SIGNOFF PASS (31 passed) on the checkout's build with the layout of
 1.0 frozen, and every own check passed on the 1.1 database: `make signoff` in the checkout after
-c3ddc1d passed all 32 steps for both versions (runs: ECO 1.1). The release run of 1.1 in a fresh clone has not
-been made yet.
+c3ddc1d passed all 32 steps for both versions (runs: ECO 1.1). The release run of 1.1 in a fresh
+clone has not been made yet.
 
 ## Targets and measured figures
 
