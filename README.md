@@ -97,7 +97,8 @@ Closed:
 - Version 1.1 (runs: ECO 1.1): the lane inversion is a patch set in eco/ that `make eco-source`
   applies to a copy of the sources, with its own bench run, unit tests, coverage and mutants, and
   an ECO stage (eco/ser_invert.tcl) on the final 1.0 database that adds 19 cells, moves none and
-  reroutes 43 nets. `signoff/dpd_tx_eco.toml` keeps the 1.0 ports, pins, pin order, outline,
+  reroutes 43 nets (the 39 whose pins changed, and four beside the new wires whose segments the
+  router changed). `signoff/dpd_tx_eco.toml` keeps the 1.0 ports, pins, pin order, outline,
   placement and clock tree frozen, and passed on the checkout's build, as did every own check on
   the 1.1 database. `make` still rebuilds the 1.0 database byte for byte: no 1.0 stage changed.
 
