@@ -4,12 +4,12 @@ Integration notes
 These notes are for the chip team that places dpd_tx beside the serializer and its PLL. The ports,
 registers and ring protocol are specified in Interface.
 
-These notes describe release 1.0 (commit 875fe40) and, in Release 1.1, how 1.1 differs from it.
-Their figures were measured on the final database of the closure run (runs: Closure run). The
-release run (runs: Release 1.0) rebuilt that database byte for byte in a fresh clone of 875fe40
-and repeated the sign-off run and every own check (clock report, view check, receive-slot power,
-area, scan shift, tables) with the same results; its build wrote the committed views in views/
-byte for byte.
+These notes describe release 1.0 (commit 875fe40) and, in Release 1.1, how release 1.1 (commit
+4662665) differs from it. Their figures were measured on the final database of the closure run
+(runs: Closure run). The release run (runs: Release 1.0) rebuilt that database byte for byte in a
+fresh clone of 875fe40 and repeated the sign-off run and every own check (clock report, view check,
+receive-slot power, area, scan shift, tables) with the same results; its build wrote the committed
+views in views/ byte for byte.
 
 Pin orders
 ----------
@@ -259,7 +259,10 @@ Release 1.1
 Release 1.1 adds the lane inversion (Interface, Lane inversion): CTRL bit 2 ``ser_invert``
 complements ``ser_data``, and ID reads 0xD7D0_0101. It is the 1.0 layout with an ECO of 19 cells
 (runs: ECO 1.1), so the outline, pins, pin order, placement of every 1.0 cell and the clock tree are
-those of 1.0, and sign-off checks that they are ([frozen] in the 1.1 sign-off configuration).
+those of 1.0, and sign-off checks that they are ([frozen] in the 1.1 sign-off configuration). The
+release run of 1.1 (runs: Release 1.1) rebuilt 1.0 and the ECO in a fresh clone of 4662665, gave
+SIGNOFF PASS for both, and built the committed views in views/ and views-1.1/ byte for byte; the
+figures below are those of that run and of the checkout's build alike.
 
 - The ports, the LEF abstract and the supply straps are unchanged. ``views-1.1/dpd_tx.lef`` equals
   ``views/dpd_tx.lef`` byte for byte.

@@ -40,7 +40,7 @@ and were routed again in the same incremental window, and the gaps were filled a
    eco: 39 nets routed again
    [INFO DRT-0199]   Number of violations = 0.
 
-The stage's 39 are the nets whose pins changed: the 19 new nets and 20 whose pins changed. The
+The stage's 39 are the nets whose pins changed: the 19 new nets and 20 of 1.0's. The
 sign-off command counts 43 rerouted nets. The four others were found by comparing the NETS
 sections of the two DEFs that the command's ``frozen`` check writes (start and final), net by net:
 ``_000002_``, ``net6638`` (beside the new register, x 88 to 98 um), ``_008854_`` and ``net8155``
@@ -48,8 +48,9 @@ sections of the two DEFs that the command's ``frozen`` check writes (start and f
 segments (1, 27, 7 and 16 taken away; 9, 18, 7 and 11 added) lie beside the new wires. The only
 step of the stage that can change a wire it did not destroy is the detailed router, which cleared
 134 violations of its first pass around the new wires; that it changed these four was reasoned
-from this, not traced in the router's log. The
-comparison was a one-off Python script on the checkout's build, not kept in the repository.
+from this, not traced in the router's log. The comparison was a one-off Python script on the
+checkout's build, not kept in the repository; the release run's ECO database is byte for byte the
+same (runs: Release 1.1).
 
 Sign-off of 1.1
 ---------------

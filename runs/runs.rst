@@ -161,3 +161,12 @@ stage, and area is the standard-cell area. A dash means that the stage was not r
      - -
      - -
      - -
+   * - release-1.1
+     - 4662665 in a fresh clone
+     - ``make signoff SIGNOFF_FLAGS=--release`` from an empty build folder: 1.0 and the ECO (PASS for dpd_tx, 30 passed, and dpd_tx-eco, 31 passed; 32 of 32 steps)
+     - +28.0
+     - 0.0
+     - +7.9 (shift, FF)
+     - 0
+     - 0
+     - 12,067

@@ -15,7 +15,7 @@ predistorter green, interpolator yellow, modulator cyan, capture magenta, adapta
 dark green, ring node purple, ingress blue. The routed picture with the supply straps is
 doc/layout_final.png (`make picture-final`).
 
-**Status: released as 1.0 at 875fe40; 1.1 built and signed off, not yet released.**
+**Status: released as 1.1 at 4662665 (and as 1.0 at 875fe40).**
 `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of 875fe40, with build/ linked to an empty
 folder, rebuilt the design from RTL to GDS in 88 minutes and gave SIGNOFF PASS with 30 checks
 passed and nothing pending, in both modes at every corner, with `lock`, the committed views
@@ -24,23 +24,24 @@ failing case; the whole command took 141 minutes. The RTL is frozen at e6ad7fb, 
 after freeze for review findings S7 and S8 and for the four-state simulation (Floorplan in the plan).
 
 Version 1.1 adds the serializer lane inversion (CTRL bit 2 `ser_invert`, ID 0xD7D0_0101) as an ECO
-of 19 cells on the final 1.0 database (`make eco`, runs: ECO 1.1). Its own configuration,
-`signoff/dpd_tx_eco.toml`, gave SIGNOFF PASS (31 passed) on the checkout's build with the layout of
-1.0 frozen, and every own check passed on the 1.1 database: `make signoff` in the checkout after
-c3ddc1d passed all 32 steps for both versions (runs: ECO 1.1). The release run of 1.1 in a fresh
-clone has not been made yet.
+of 19 cells on the final 1.0 database (`make eco`, runs: ECO 1.1), with the layout of 1.0 frozen.
+`make signoff SIGNOFF_FLAGS=--release` in a fresh clone of 4662665, with build/ linked to an empty
+folder, rebuilt 1.0 byte for byte, made the ECO, and gave SIGNOFF PASS for both configurations,
+dpd_tx (30 passed) and dpd_tx-eco (31 passed), with every own check of both versions passing:
+32 of 32 steps in 209 minutes (runs: Release 1.1).
 
 ## Targets and measured figures
 
 The 1.0 figures come from the release run, `make signoff SIGNOFF_FLAGS=--release` of 875fe40 (runs:
 Release 1.0), unless the row says otherwise. Its database is byte for byte that of the closure run
-(runs: Closure run), whose record has the detail. The 1.1 figures come from `make eco`, `signoff
-run signoff/dpd_tx_eco.toml` and the `eco-*` own checks on the checkout's build (runs: ECO 1.1);
-the state column holds for both.
+(runs: Closure run), whose record has the detail. The 1.1 figures come from the release run of 1.1,
+`make signoff SIGNOFF_FLAGS=--release` of 4662665 (runs: Release 1.1): `make eco`, `signoff run
+signoff/dpd_tx_eco.toml --release` and the `eco-*` own checks, which gave the same figures as the
+checkout's build (runs: ECO 1.1). The state column holds for both.
 
 | item | target | 1.0 measured | 1.1 measured | from | state |
 |---|---|---|---|---|---|
-| sign-off verdict, both modes | SIGNOFF PASS with `--release` | SIGNOFF PASS, 30 checks passed, nothing pending | SIGNOFF PASS (dpd_tx-eco), not yet with `--release` | `signoff run --release` | met |
+| sign-off verdict, both modes | SIGNOFF PASS with `--release` | SIGNOFF PASS, 30 checks passed, nothing pending | SIGNOFF PASS (dpd_tx-eco, `--release`), 31 checks passed, nothing pending | `signoff run --release` | met |
 | die area | 33,511 um² or less (outline fixed at RTL freeze) | 33,510.2 um² (231.552 x 144.720 um) | 33,510.2 um², unchanged | `signoff run`, goal | met |
 | setup at SS, 28 ps uncertainty, 5% OCV | 0 ps or more | +28.0 ps func, +155.4 ps shift | +28.0 ps func, +155.4 ps shift | `signoff run` | met |
 | hold at SS and FF, 8 ps uncertainty | 0 ps or more | +10.5 ps func (FF), +7.9 ps shift (FF), +26.0 ps (SS) | +10.5 ps func (FF), +7.9 ps shift (FF), +26.0 ps (SS) | `signoff run` | met |
@@ -92,20 +93,22 @@ Closed:
   block's own timing at SS and FF and the LEF with the database (Integration notes).
 - CI runs the function checks with coverage, the unit tests, the reset simulation, the flow to
   placement with `signoff --early`, the floorplan check and the area report, each with its failing
-  case (16 steps, about 25 minutes in a fresh clone of 8a962ab).
+  case, and for 1.1 the patched copy's function checks and unit tests (19 steps, 23 minutes in a
+  fresh clone of fc4ec81, run beside the release run of 1.1).
 
 - Version 1.1 (runs: ECO 1.1): the lane inversion is a patch set in eco/ that `make eco-source`
   applies to a copy of the sources, with its own bench run, unit tests, coverage and mutants, and
   an ECO stage (eco/ser_invert.tcl) on the final 1.0 database that adds 19 cells, moves none and
   reroutes 43 nets (the 39 whose pins changed, and four beside the new wires whose segments the
   router changed). `signoff/dpd_tx_eco.toml` keeps the 1.0 ports, pins, pin order, outline,
-  placement and clock tree frozen, and passed on the checkout's build, as did every own check on
-  the 1.1 database. `make` still rebuilds the 1.0 database byte for byte: no 1.0 stage changed.
+  placement and clock tree frozen, and passed with `--release` in the release run of 1.1, as did
+  every own check on the 1.1 database. `make` still rebuilds the 1.0 database byte for byte: no 1.0 stage changed.
+
+- Release 1.1: one `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of 4662665 builds 1.0
+  and then the ECO, and signs off both; it took 209 minutes, and its 1.0 and 1.1 netlists, DEFs,
+  databases and text views equal the checkout's byte for byte (runs: Release 1.1).
 
 Open, and noticed but left alone:
-
-- Release 1.1 is not declared: its `make signoff SIGNOFF_FLAGS=--release` in a fresh clone, which
-  now builds 1.0 and then the ECO and signs off both, has not been run.
 
 - The `clk_ring` port now drives only its entry buffer, but that buffer drives the same 110 um of
   wire to the root buffer, whose input sees 127.6 ps at SS. No limit applies there, and a repeater
@@ -127,13 +130,17 @@ Open, and noticed but left alone:
 - The power in the scan-shift mode is an estimate without vectors (runs: Scan-shift power), the
   TT timing models are not compared with the block's own timing, and no mirrored instance has
   been placed or checked (Integration notes, Known limitations).
-- `runs/signoff.csv` is written by `signoff run --record` and holds the figures of the closure run,
-  which the release run matched (23 of 23).
+- `runs/signoff.csv` is written by `signoff run --record` and holds the figures of the closure run
+  (dpd_tx) and of the checkout's ECO run (dpd_tx-eco); each release run matched them (23 of 23).
 
 ## Releases
 
-### 1.1 (built, not yet released)
+### 1.1
 
+- Commit: 4662665. `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of it, with build/
+  linked to an empty folder, rebuilt 1.0, made the ECO and gave SIGNOFF PASS for dpd_tx (30
+  passed) and dpd_tx-eco (31 passed), nothing pending, with every own check passing (runs: Release
+  1.1). The commits after it change documents and run records only.
 - Change: CTRL bit 2 `ser_invert` sends the complement of every bit of `ser_data`, for a
   serializer lane whose P and N are swapped on the board; ID reads 0xD7D0_0101 (Interface, Lane
   inversion). An ECO of 19 cells on the 1.0 layout; no 1.0 cell moved (runs: ECO 1.1).
@@ -142,8 +149,8 @@ Open, and noticed but left alone:
   1.1). GDS, netlists and SPEF are build products of `make eco-views` (build/dpd_tx_eco/views/).
 - Known limitations: those of 1.0 below, and scan chain 5 is one flop longer (840) and no longer
   inverts. The bench cannot see from the ports in which cycle a ring write of CTRL is decided, so
-  that cycle is checked to the cycle only in the controller unit test. The release run is still to
-  be made, so no commit is named here yet.
+  that cycle is checked to the cycle only in the controller unit test. The scan-shift power of 1.1
+  was not estimated.
 
 ### 1.0
 
