@@ -15,20 +15,22 @@ predistorter green, interpolator yellow, modulator cyan, capture magenta, adapta
 dark green, ring node purple, ingress blue. The routed picture with the supply straps is
 doc/layout_final.png (`make picture-final`).
 
-**Status: released as 1.1 at 4662665 (and as 1.0 at 875fe40).**
-`make signoff SIGNOFF_FLAGS=--release` in a fresh clone of 875fe40, with build/ linked to an empty
-folder, rebuilt the design from RTL to GDS in 88 minutes and gave SIGNOFF PASS with 30 checks
-passed and nothing pending, in both modes at every corner, with `lock`, the committed views
+**Status: released as 1.1 at 4662665; 1.0 was released at 875fe40.**
+
+Release 1.0: `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of 875fe40, with build/ linked
+to an empty folder, rebuilt the design from RTL to GDS in 88 minutes and gave SIGNOFF PASS with 30
+checks passed and nothing pending, in both modes at every corner, with `lock`, the committed views
 (`rebuilt`) and the record among them (runs: Release 1.0). Every own check passed, each with its
 failing case; the whole command took 141 minutes. The RTL is frozen at e6ad7fb, with three changes
-after freeze for review findings S7 and S8 and for the four-state simulation (Floorplan in the plan).
+after freeze for review findings S7 and S8 and for the four-state simulation (Floorplan in the
+plan).
 
-Version 1.1 adds the serializer lane inversion (CTRL bit 2 `ser_invert`, ID 0xD7D0_0101) as an ECO
-of 19 cells on the final 1.0 database (`make eco`, runs: ECO 1.1), with the layout of 1.0 frozen.
-`make signoff SIGNOFF_FLAGS=--release` in a fresh clone of 4662665, with build/ linked to an empty
-folder, rebuilt 1.0 byte for byte, made the ECO, and gave SIGNOFF PASS for both configurations,
-dpd_tx (30 passed) and dpd_tx-eco (31 passed), with every own check of both versions passing:
-32 of 32 steps in 209 minutes (runs: Release 1.1).
+Release 1.1: version 1.1 adds the serializer lane inversion (CTRL bit 2 `ser_invert`, ID
+0xD7D0_0101) as an ECO of 19 cells on the final 1.0 database (`make eco`, runs: ECO 1.1), with the
+layout of 1.0 frozen. `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of 4662665, with
+build/ linked to an empty folder, rebuilt 1.0 byte for byte, made the ECO, and gave SIGNOFF PASS for
+both configurations, dpd_tx (30 passed) and dpd_tx-eco (31 passed), with every own check of both
+versions passing: 32 of 32 steps in 209 minutes (runs: Release 1.1).
 
 ## Targets and measured figures
 
@@ -95,15 +97,14 @@ Closed:
   placement with `signoff --early`, the floorplan check and the area report, each with its failing
   case, and for 1.1 the patched copy's function checks and unit tests (19 steps, 23 minutes in a
   fresh clone of fc4ec81, run beside the release run of 1.1).
-
 - Version 1.1 (runs: ECO 1.1): the lane inversion is a patch set in eco/ that `make eco-source`
   applies to a copy of the sources, with its own bench run, unit tests, coverage and mutants, and
   an ECO stage (eco/ser_invert.tcl) on the final 1.0 database that adds 19 cells, moves none and
   reroutes 43 nets (the 39 whose pins changed, and four beside the new wires whose segments the
   router changed). `signoff/dpd_tx_eco.toml` keeps the 1.0 ports, pins, pin order, outline,
   placement and clock tree frozen, and passed with `--release` in the release run of 1.1, as did
-  every own check on the 1.1 database. `make` still rebuilds the 1.0 database byte for byte: no 1.0 stage changed.
-
+  every own check on the 1.1 database. `make` still rebuilds the 1.0 database byte for byte: no
+  1.0 stage changed.
 - Release 1.1: one `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of 4662665 builds 1.0
   and then the ECO, and signs off both; it took 209 minutes, and its 1.0 and 1.1 netlists, DEFs,
   databases and text views equal the checkout's byte for byte (runs: Release 1.1).
@@ -113,9 +114,10 @@ Open, and noticed but left alone:
 - The `clk_ring` port now drives only its entry buffer, but that buffer drives the same 110 um of
   wire to the root buffer, whose input sees 127.6 ps at SS. No limit applies there, and a repeater
   was not tried.
-- The ECO's router stops on a pin without access (DRT-1231) on a flop that the round did not touch,
-  and make runs the stage a second time with the nets around that pin routed anew. The cause of the
-  lost access was not found.
+- The router of 1.0's timing ECO stage (flow/eco.tcl) stops on a pin without access (DRT-1231) on a
+  flop that the round did not touch, and make runs the stage a second time with the nets around
+  that pin routed anew. The cause of the lost access was not found. The 1.1 ECO stage has the same
+  retry; in the release run of 1.1 it routed in one session.
 - The SRAM views are typical-only, so the macro figures (macro clock pins, macro power, drop) are
   estimates.
 - The hold margin for flat timing in the chip rests on figures for another block; dpd_tx was not
