@@ -13,7 +13,6 @@ RTL := $(sort $(wildcard rtl/*.sv))
 SDC := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
 SETUP := flow/setup.tcl
 
-.PHONY: eco-source eco-synth eco eco-paths eco-units eco-views eco-views-commit eco-view-check eco-clock-report eco-scan-shift eco-reset-x eco-rxslot-power eco-area-report
 .PHONY: all synth floorplan place cts route eco finish clock-report test-clock exception-report gate-report hold-buffers test-tables check check-fails picture picture-cells picture-final views views-commit view-check test-view-check area-report test-area rxslot-power test-rxslot-power shift-power test-shift-power scan-shift test-scan reset-x test-reset-x signoff ci clean FORCE
 all: place
 
@@ -312,93 +311,6 @@ reset-x:
 
 test-reset-x:
 	tests/cases/reset_x_unreset_output/run.sh
-
-# ECO 1.1
-# The lane inversion, as an ECO on the 1.0 layout. The sources of 1.1 are a copy of 1.0's with the
-# patches of eco/ applied, synthesised again as the reference for equivalence. The ECO stage edits the
-# final 1.0 database and routes the changed nets in one session.
-ECO_BUILD := build/dpd_tx_eco
-ECO_SOURCE := $(ECO_BUILD)/src
-ECO_STAMPS := $(ECO_BUILD)/stamps
-ECO_LOGS := $(ECO_BUILD)/logs
-ECO_INPUTS := $(sort $(wildcard eco/*.patch)) eco/design.json scripts/eco_source.sh $(RTL) $(wildcard rtl/sim/*.sv) \
-  $(wildcard tb/*.sv) $(wildcard model/*.py) $(sort $(shell find tests -type f -not -path '*/__pycache__/*'))
-ECO_SESSION = DESIGN=$(DESIGN) BUILD=$(ECO_BUILD) START=$(BUILD)/6_final
-
-$(ECO_STAMPS)/source.md5: $(ECO_INPUTS) FORCE
-	$(stamp)
-$(ECO_STAMPS)/synth.md5: $(ECO_STAMPS)/source.md5 flow/synth.tcl flow/keep_flop.v FORCE
-	$(stamp)
-$(ECO_STAMPS)/eco.md5: $(SETUP) flow/corners.tcl eco/ser_invert.tcl $(SDC) FORCE
-	$(stamp)
-
-eco-source: $(ECO_SOURCE)/design.json
-
-$(ECO_SOURCE)/design.json: $(ECO_STAMPS)/source.md5
-	bash scripts/eco_source.sh
-
-eco-synth: $(ECO_BUILD)/1_synth.v
-
-$(ECO_BUILD)/1_synth.v: $(ECO_SOURCE)/design.json $(ECO_STAMPS)/synth.md5
-	@mkdir -p $(ECO_LOGS)
-	cd $(ECO_SOURCE) && BUILD=$(abspath $(ECO_BUILD)) TMPDIR=/tmp $(YOSYS) -c flow/synth.tcl > $(abspath $(ECO_LOGS))/1_synth.log 2>&1 \
-	  || (tail -20 $(abspath $(ECO_LOGS))/1_synth.log; exit 1)
-
-# The unit tests of the patched copy, each on its own sources.
-eco-units: $(ECO_SOURCE)/design.json
-	@status=0; for test in $(ECO_SOURCE)/tests/units/*/run.sh; do \
-	  echo "eco-units: $$test"; bash $$test || status=1; done; exit $$status
-
-eco: $(ECO_BUILD)/6_final.gds
-
-# One session edits the final 1.0 database, routes the changed nets and writes the 1.1 database and
-# GDS. A session that stops on a pin without access records the pin and runs once more.
-$(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.gds &: $(BUILD)/6_final.gds $(ECO_STAMPS)/eco.md5
-	@mkdir -p $(ECO_LOGS)
-	@rm -f $(ECO_BUILD)/eco.access
-	$(ECO_SESSION) openroad -no_init -exit -threads 8 eco/ser_invert.tcl > $(ECO_LOGS)/eco.log 2>&1 || \
-	  (test -s $(ECO_BUILD)/eco.access && \
-	   $(ECO_SESSION) openroad -no_init -exit -threads 8 eco/ser_invert.tcl > $(ECO_LOGS)/eco_again.log 2>&1) || \
-	  (tail -n 20 $(ECO_LOGS)/eco.log $(ECO_LOGS)/eco_again.log; exit 1)
-
-# Views of 1.1, written as 1.0's are, and committed in views-1.1/.
-eco-views: $(ECO_BUILD)/6_final.gds
-	$(MAKE) views VIEWS=$(ECO_BUILD)/views VIEW_DATABASE=$(ECO_BUILD)/6_final.odb VIEW_BUILD=$(ECO_BUILD) LOGS=$(ECO_LOGS)
-
-eco-views-commit:
-	$(MAKE) views-commit VIEWS=$(ECO_BUILD)/views COMMITTED_VIEWS=views-1.1
-
-eco-view-check:
-	scripts/view_check.sh $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/views $(ECO_BUILD)/view_check
-
-# The own checks of 1.0 on the 1.1 database and sources.
-eco-clock-report: $(ECO_BUILD)/6_final.gds
-	@mkdir -p $(ECO_LOGS)
-	@status=0; for corner in SS FF; do for mode in func shift; do \
-	  BUILD=$(ECO_BUILD) DATABASE=$(ECO_BUILD)/6_final.odb CORNER=$$corner MODE=$$mode openroad -no_init -exit scripts/clock_report.tcl \
-	    > $(ECO_LOGS)/clock_$${mode}_$${corner}.log 2>&1 || status=1; \
-	  sed -n '/^figure/,$$p' $(ECO_LOGS)/clock_$${mode}_$${corner}.log; \
-	done; done; exit $$status
-
-eco-scan-shift: $(ECO_BUILD)/6_final.gds
-	python3 scripts/scan_shift.py $(ECO_BUILD)/6_final.v --work $(ECO_BUILD)/scan_shift
-
-eco-reset-x: $(ECO_SOURCE)/design.json
-	scripts/reset_x.sh --rtl $(ECO_SOURCE)/rtl --out $(ECO_BUILD)/resetx
-
-eco-rxslot-power: $(ECO_BUILD)/6_final.gds
-	BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_SOURCE)/design.json scripts/rxslot_power.sh $(ECO_BUILD)/6_final.v $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.spef
-
-# The endpoints of the change in each mode at SS and FF, one session each.
-eco-paths: $(ECO_BUILD)/6_final.gds
-	@mkdir -p $(ECO_LOGS)
-	@status=0; for corner in SS FF; do for mode in func shift; do \
-	  BUILD=$(ECO_BUILD) CORNER=$$corner MODE=$$mode $(OPENROAD) eco/ser_invert_paths.tcl > $(ECO_LOGS)/paths_$${mode}_$${corner}.log 2>&1 || status=1; \
-	  sed -n '/^eco paths/,/^figure eco_worst_hold/p' $(ECO_LOGS)/paths_$${mode}_$${corner}.log; \
-	done; done; exit $$status
-
-eco-area-report: $(ECO_BUILD)/6_final.gds
-	openroad -python -exit scripts/area_report.py $(ECO_BUILD)/6_final.odb
 
 # SIGN-OFF
 # The flow to GDS, the sign-off command and the project's own checks and views. It takes about two

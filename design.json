@@ -66,7 +66,8 @@
       "+test=resetsweep",
       "+test=ring",
       "+test=fullscale",
-      "+test=lagsearch"
+      "+test=lagsearch",
+      "+test=invert"
     ]
   },
   "spec": "doc/plan.rst",

@@ -2,6 +2,12 @@
 GUARD = 8
 DRAIN_CYCLES = 192
 
+# REGISTER FILE
+ID_VALUE = 0xD7D00101
+CTRL_RESET = 0x00000040
+CTRL_BITS = 0x000000F7                   # mu_shift, ser_invert, adapt_enable, pd_bypass
+CTRL_SER_INVERT = 0x00000004
+
 PHASE_OPEN = 0
 PHASE_DRAIN = 1
 PHASE_IDLE = 2
@@ -110,6 +116,31 @@ class SlotSequencer:
         self.init_req = init_req
         self.init_done = init_done
         self.init_finished = init_finished
+
+
+class ControlRegister:
+    """CTRL of dpd_regfile. A ring write decided in cycle d holds from cycle d + 1, and a core
+    reset clears it at its first edge."""
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.value = CTRL_RESET
+
+    def write(self, data):
+        self.value = data & CTRL_BITS
+
+
+def ctrl_values(writes, cycles):
+    """CTRL in each cycle from the first out of reset, for ring writes {decision cycle: data}."""
+    register = ControlRegister()
+    values = []
+    for cycle in range(cycles):
+        values.append(register.value)
+        if cycle in writes:
+            register.write(writes[cycle])
+    return values
 
 
 class InitResponder:

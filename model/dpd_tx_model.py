@@ -14,6 +14,7 @@ import predistorter  # noqa: E402
 PD_LATENCY = getattr(predistorter, "LATENCY", 19)   # x_valid to z_valid, section Predistorter
 INIT_LATENCY = 257            # init request to init_ack, section Initialisation of the tables region
 SER_RESET = modulator.SER_IDLE
+RESET_EDGES = 2               # minimum core reset at the pin, in clk_core edges
 
 
 # SCHEDULE
@@ -48,15 +49,20 @@ class Schedule:
 
 # CHAIN
 
-def run_chain(samples, schedule, cycles, tables=None, init_latency=INIT_LATENCY, pd_latency=PD_LATENCY):
+def run_chain(samples, schedule, cycles, tables=None, init_latency=INIT_LATENCY, pd_latency=PD_LATENCY,
+              writes=None):
     """Ports of the chain for each model cycle from the first cycle out of reset.
 
     samples are (i, q) pairs in order of delivery, tables the three active tables (unity tap 0 by
-    default). Returns bb_ready and ser_data per cycle, the cycles in which a sample was accepted,
-    and the streams x, z and u of the gated regions.
+    default), writes the ring writes of CTRL by the cycle of their decision. Returns per cycle
+    bb_ready, ser_data, the gate enables, ser_invert and the polarity of ser_data (ser_invert as
+    the port register last took it), then the cycles in which a sample was accepted and the
+    streams x, z and u of the gated regions.
     """
     if tables is None:
         tables = predistorter.active_tables(predistorter.init_tables(), 0)
+    ctrl = controller.ctrl_values(writes or {}, cycles)
+    invert = [int(bool(value & controller.CTRL_SER_INVERT)) for value in ctrl]
 
     sequencer = controller.SlotSequencer()
     responder = controller.InitResponder(init_latency)
@@ -66,6 +72,7 @@ def run_chain(samples, schedule, cycles, tables=None, init_latency=INIT_LATENCY,
     gates = np.zeros(cycles, dtype=np.int64)
     accepted = []
     running_idle = []
+    running_invert = []
     x_stream = []
     pointer = 0
     supply = 0
@@ -89,6 +96,7 @@ def run_chain(samples, schedule, cycles, tables=None, init_latency=INIT_LATENCY,
         if outputs["gates"]:
             _, _, x_valid, x, _ = ingress.step(offered, sample, outputs["window"])
             running_idle.append(outputs["ser_idle"])
+            running_invert.append(invert[cycle])
             if x_valid:
                 x_stream.append(x)
         if offered and ready[cycle]:
@@ -113,13 +121,15 @@ def run_chain(samples, schedule, cycles, tables=None, init_latency=INIT_LATENCY,
     groups = np.zeros((running, interpolator.PHASES), dtype=np.int64)
     count = max(0, min(running - offset, len(rows)))
     groups[offset:offset + count] = rows[:count]
-    running_ser = modulator.modulate([list(row) for row in groups], running_idle)
+    running_ser = modulator.modulate([list(row) for row in groups], running_idle, ser_invert=running_invert)
 
     # port cycles, the port register holding while its gate is closed
     ser = np.zeros(cycles, dtype=np.int64)
+    polarity = np.zeros(cycles, dtype=np.int64)
     edges = 0
     for cycle in range(cycles):
         ser[cycle] = running_ser[edges - 1] if edges > 0 else SER_RESET
+        polarity[cycle] = running_invert[edges - 1] if edges > 0 else 0
         if gates[cycle]:
             edges += 1
 
@@ -127,11 +137,25 @@ def run_chain(samples, schedule, cycles, tables=None, init_latency=INIT_LATENCY,
         "bb_ready": ready,
         "ser_data": ser,
         "gates": gates,
+        "polarity": polarity,
+        "ser_invert": np.array(invert, dtype=np.int64),
         "accepted": accepted,
         "x": x_stream,
         "z": z_stream,
         "u": groups,
     }
+
+
+def reset_ser(held, gates, invert, edges=RESET_EDGES):
+    """ser_data from the first edge of a core reset up to model cycle 0 after it.
+
+    The reset is low at the pin across `edges` edges, so model cycle 0 begins edges + 1 cycles
+    after the first. held, gates and invert are ser_data, the gate enables and ser_invert in the
+    cycle before the first edge. That edge clears ser_invert and opens the gates, and a running
+    port register takes the idle word with the old ser_invert. Every later edge takes 0x55.
+    """
+    first = SER_RESET ^ (0xFF if invert else 0) if gates else held
+    return [first] + [SER_RESET] * edges
 
 
 def accepted_per_slot(schedule, accepted):

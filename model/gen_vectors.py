@@ -180,6 +180,81 @@ def fullscale():
         print(f"fullscale: {saturated} of {len(z)} predistorter outputs saturate")
 
 
+# LANE INVERSION
+# One run of ring writes of CTRL and a core reset. The ring node takes no request for about
+# 11,000 cycles after its reset, so the first slot starts late. A transmit-slot write is started
+# in the cycle given and modelled as decided in that cycle; the ring crossing decides it later,
+# which the testbench finds from ser_data. A write with the clocks stopped shows at the next
+# edge of the chain, whenever it is decided. Reserved bit 3 is written as 1 and reads 0.
+INVERT_STROBES = [(11600, 1), (14200, 0), (15600, 1), (16400, 0), (18000, 1)]
+INVERT_TRANSMIT_WRITES = {12400: 0xA5A5A54C, 13000: 0x5A5A5A48, 13600: 0xA5A5A54C}
+INVERT_STOPPED_WRITES = {14600: 0x5A5A5A48, 16800: 0xA5A5A54C}
+INVERT_RESET = 18800                    # cycle that the first edge of the core reset starts
+INVERT_AFTER_RESET = 1000
+
+EVENT_TRANSMIT_WRITE = 1
+EVENT_STOPPED_WRITE = 2
+EVENT_CORE_RESET = 3
+EVENT_READ_CTRL = 4
+EVENT_READ_ID = 5
+
+
+def invert():
+    samples = band_limited(1600, 9000, seed=14)
+    schedule = chain.Schedule()
+    schedule.supply_from(INVERT_STROBES[0][0], 1)
+    for cycle, transmit in INVERT_STROBES:
+        schedule.strobe(cycle, transmit)
+    writes = {**INVERT_TRANSMIT_WRITES, **INVERT_STOPPED_WRITES}
+    first = chain.run_chain(samples, schedule, INVERT_RESET, writes=writes)
+    gates = first["gates"]
+    for cycle in INVERT_TRANSMIT_WRITES:
+        if not all(gates[cycle:cycle + 400]):
+            raise SystemExit(f"invert: the chain stops within 400 cycles of the write at {cycle}")
+    for cycle in INVERT_STOPPED_WRITES:
+        if any(gates[cycle:cycle + 800]):
+            raise SystemExit(f"invert: the chain runs within 800 cycles of the write at {cycle}")
+
+    # the reset: the deframer keeps its place in the samples and its supply
+    last = INVERT_RESET - 1
+    taken = sum(1 for cycle in first["accepted"] if cycle < last)
+    reset = chain.reset_ser(int(first["ser_data"][last]), int(gates[last]), int(first["ser_invert"][last]))
+    restart = INVERT_RESET + len(reset)
+    after = chain.Schedule()
+    after.supply_from(0, 1)
+    after.strobe(4, 1)
+    second = chain.run_chain(samples[taken:], after, INVERT_AFTER_RESET)
+    for cycle, transmit in after.strobes.items():
+        schedule.strobe(restart + cycle, transmit)
+
+    # ports: bit 10 the polarity of ser_data, 9 the gate enables, 8 bb_ready, 7:0 ser_data
+    words = [(int(p) << 10) | (int(g) << 9) | (int(r) << 8) | int(v)
+             for p, g, r, v in zip(first["polarity"], gates, first["bb_ready"], first["ser_data"])]
+    polarity = first["polarity"][last] if not gates[last] else first["ser_invert"][last]
+    for k, value in enumerate(reset):
+        words.append(((int(polarity) if k == 0 else 0) << 10) | (1 << 9) | value)
+    words += [(int(p) << 10) | (int(g) << 9) | (int(r) << 8) | int(v)
+              for p, g, r, v in zip(second["polarity"], second["gates"], second["bb_ready"], second["ser_data"])]
+
+    # ring accesses in order, {type[63:60], model cycle[59:32], data[31:0]}, cycle 0 at once
+    register = chain.controller.ControlRegister()
+    events = [(EVENT_READ_ID, 0, chain.controller.ID_VALUE), (EVENT_READ_CTRL, 0, register.value)]
+    for cycle in sorted(writes):
+        kind = EVENT_TRANSMIT_WRITE if cycle in INVERT_TRANSMIT_WRITES else EVENT_STOPPED_WRITE
+        register.write(writes[cycle])
+        events += [(kind, cycle, writes[cycle]), (EVENT_READ_CTRL, 0, register.value)]
+    register.reset()
+    events += [(EVENT_CORE_RESET, INVERT_RESET, 0), (EVENT_READ_ID, restart + 300, chain.controller.ID_VALUE),
+               (EVENT_READ_CTRL, 0, register.value)]
+
+    write_words(os.path.join(CASES, "invert_bb.hex"), [sample_word(s) for s in samples], 8)
+    write_words(os.path.join(CASES, "invert_schedule.hex"), schedule.words(), 8)
+    write_words(os.path.join(CASES, "invert_ports.hex"), words, 3)
+    write_words(os.path.join(CASES, "invert_events.hex"),
+                [(kind << 60) | (cycle << 32) | data for kind, cycle, data in events], 16)
+    print(f"invert: {len(samples)} samples, {len(words)} cycles, {taken + len(second['accepted'])} accepted")
+
+
 def slot_timing():
     """Guard, drain and init lengths for the testbench's copy of the slot sequencer."""
     write_words(os.path.join(CASES, "slot_timing.hex"),
@@ -188,7 +263,7 @@ def slot_timing():
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("cases", nargs="*", default=["slot_timing", "workload", "rxslot", "slots", "fullscale"])
+    parser.add_argument("cases", nargs="*", default=["slot_timing", "workload", "rxslot", "slots", "fullscale", "invert"])
     args = parser.parse_args()
     os.makedirs(CASES, exist_ok=True)
     for name in args.cases:

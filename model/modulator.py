@@ -110,8 +110,12 @@ def pack_group(samples):
     return word
 
 
-def modulate(groups, ser_idle=None, stats=None):
-    """ser_data after each edge from reset, for u_data groups sampled at the same edges."""
+def modulate(groups, ser_idle=None, stats=None, ser_invert=None):
+    """ser_data after each edge from reset, for u_data groups sampled at the same edges.
+
+    ser_invert, sampled at the same edges as ser_idle, complements the byte that the port
+    register takes, the idle word included.
+    """
     cycles = len(groups)
     samples = [int(x) for group in groups for x in group]
     bits = block_modulate(samples, stats)
@@ -119,11 +123,12 @@ def modulate(groups, ser_idle=None, stats=None):
     for edge in range(cycles):
         group = edge - LATENCY
         idle = ser_idle is not None and ser_idle[edge]
+        mask = 0xFF if ser_invert is not None and ser_invert[edge] else 0
         if idle or group < 0:
-            output.append(SER_IDLE)
+            output.append(SER_IDLE ^ mask)
             continue
         byte = 0
         for p in range(PHASES):
             byte |= int(bits[PHASES * group + p]) << p
-        output.append(byte)
+        output.append(byte ^ mask)
     return output

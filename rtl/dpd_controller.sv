@@ -16,6 +16,7 @@ module dpd_controller
   output logic                    window,
   output logic                    ser_idle,
   output logic                    pd_active,
+  output logic                    ser_invert,
 
   output logic                    init_req,
   input  logic                    init_ack,
@@ -182,7 +183,8 @@ module dpd_controller
     .adapt_enable       (adapt_enable),
     .loop_delay_setting (loop_delay_setting),
     .pd_active          (pd_active),
-    .mu_shift           (mu_shift)
+    .mu_shift           (mu_shift),
+    .ser_invert         (ser_invert)
   );
 
   // RING CROSSING

@@ -7,6 +7,7 @@ module dpd_mod_output
   input  logic [5:0]                         phase,
   input  logic [MOD_UNITS-1:0][MOD_KEEP-1:0] unit_bits,
   input  logic                               ser_idle,
+  input  logic                               ser_invert,
   output logic [7:0]                         ser_data
 );
 
@@ -66,12 +67,19 @@ module dpd_mod_output
   end
 
   // PORT REGISTER
-  always_ff @(posedge clk) begin
+  // The lane inversion sits in front of the port register, so ser_data keeps its clock-to-output.
+  logic [7:0] port_byte;
+
+  always_comb begin
     if (!rst_n || ser_idle || !byte_valid) begin
-      ser_data <= SER_IDLE;
+      port_byte = SER_IDLE;
     end else begin
-      ser_data <= byte_data;
+      port_byte = byte_data;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    ser_data <= port_byte ^ {8{ser_invert}};
   end
 
 endmodule

@@ -6,6 +6,7 @@ module dpd_modulator
   input  logic                       rst_n,
   input  logic [PHASES*INTERP_W-1:0] u_data,
   input  logic                       ser_idle,
+  input  logic                       ser_invert,
   output logic [7:0]                 ser_data
 );
 
@@ -49,6 +50,7 @@ module dpd_modulator
     .phase     (phase),
     .unit_bits (unit_bits),
     .ser_idle  (ser_idle),
+    .ser_invert(ser_invert),
     .ser_data  (ser_data)
   );
 

@@ -27,10 +27,11 @@ module dpd_regfile
   output logic                    adapt_enable,
   output logic [LOOP_DELAY_W-1:0] loop_delay_setting,
   output logic                    pd_active,
-  output logic [3:0]              mu_shift
+  output logic [3:0]              mu_shift,
+  output logic                    ser_invert
 );
 
-  localparam logic [31:0] ID_VALUE = 32'hD7D0_0100;
+  localparam logic [31:0] ID_VALUE = 32'hD7D0_0101;
   localparam logic [3:0] MU_SHIFT_RESET = 4'd4;
 
   localparam logic [2:0] INDEX_ID = 3'd0;
@@ -48,12 +49,14 @@ module dpd_regfile
     if (!rst_n) begin
       pd_bypass <= 1'b0;
       adapt_enable <= 1'b0;
+      ser_invert <= 1'b0;
       mu_shift_setting <= MU_SHIFT_RESET;
       loop_delay_setting <= '0;
     end else if (register_write) begin
       if (register_index == INDEX_CTRL) begin
         pd_bypass <= write_data[0];
         adapt_enable <= write_data[1];
+        ser_invert <= write_data[2];
         mu_shift_setting <= write_data[7:4];
       end
       if (register_index == INDEX_LOOP_DELAY) begin
@@ -96,7 +99,7 @@ module dpd_regfile
   always_comb begin
     case (register_index)
       INDEX_ID: read_data = ID_VALUE;
-      INDEX_CTRL: read_data = {24'd0, mu_shift_setting, 2'd0, adapt_enable, pd_bypass};
+      INDEX_CTRL: read_data = {24'd0, mu_shift_setting, 1'b0, ser_invert, adapt_enable, pd_bypass};
       INDEX_STATUS: read_data = status_word;
       INDEX_LOOP_DELAY: read_data = {16'd0, loop_delay_setting};
       INDEX_PASS_ERROR: read_data = last_error;

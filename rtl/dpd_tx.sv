@@ -82,6 +82,7 @@ module dpd_tx
   // CONTROLLER TO REGIONS
   logic        window;
   logic        ser_idle;
+  logic        ser_invert;
   logic        pd_active;
   logic        init_req;
   logic        init_ack;
@@ -163,6 +164,7 @@ module dpd_tx
     .gate_en_obs     (gate_en_obs),
     .window          (window),
     .ser_idle        (ser_idle),
+    .ser_invert      (ser_invert),
     .pd_active       (pd_active),
     .init_req        (init_req),
     .init_ack        (init_ack),
@@ -263,6 +265,7 @@ module dpd_tx
     .rst_n           (core_rst_n),
     .u_data          (u_data),
     .ser_idle        (ser_idle),
+    .ser_invert      (ser_invert),
     .ser_data        (ser_data)
   );
 

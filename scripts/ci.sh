@@ -32,12 +32,6 @@ for test in tests/units/*/run.sh; do
   step "unit_$unit" bash "$test"
 done
 
-# ECO 1.1
-# The patched copy of the sources: its function checks under sign-off and its unit tests.
-step eco_source make eco-source
-step eco_function signoff run signoff/dpd_tx_eco.toml --only lock,design,bench --out build/signoff/ci_eco_function
-step eco_units make eco-units
-
 # FOUR-STATE RESET
 step reset_x make reset-x
 step reset_x_fails make test-reset-x

@@ -53,23 +53,6 @@ step gate_report make gate-report
 step hold_buffers make hold-buffers
 step tables_fail make test-tables
 
-# ECO 1.1
-# The patched sources, their synthesis and unit tests, the ECO on the final 1.0 database, its views,
-# the sign-off command on its own configuration, and the own checks on the 1.1 database.
-step eco_source make eco-source
-step eco_synth make eco-synth
-step eco_units make eco-units
-step eco_flow make eco
-step eco_views make eco-views
-step eco_view_check make eco-view-check
-step eco_signoff signoff run signoff/dpd_tx_eco.toml -j 8 --out build/signoff/dpd_tx-eco ${SIGNOFF_FLAGS:-}
-step eco_paths make eco-paths
-step eco_clock_report make eco-clock-report
-step eco_scan_shift make eco-scan-shift
-step eco_reset_x make eco-reset-x
-step eco_rxslot_power make eco-rxslot-power
-step eco_area_report make eco-area-report
-
 # SUMMARY
 if ((failed)); then
   echo "signoff: failed: ${failures[*]}"

@@ -15,7 +15,7 @@ module dpd_tx_tb;
   localparam logic [15:0] REG_TABLE = 16'h1000;
   localparam logic [15:0] REG_REF_CAPTURE = 16'h2000;
   localparam logic [15:0] REG_FB_CAPTURE = 16'h2400;
-  localparam logic [31:0] ID_VALUE = 32'hD7D0_0100;
+  localparam logic [31:0] ID_VALUE = 32'hD7D0_0101;
 
   localparam int ST_INIT_DONE = 0;
   localparam int ST_PD_ACTIVE = 1;
@@ -115,6 +115,12 @@ module dpd_tx_tb;
   );
 
   dpd_tb_adapt_ref u_reference ();
+
+  dpd_tb_invert u_invert (
+    .clk_core   (clk_core),
+    .rst_core_n (rst_core_n),
+    .ser_data   (ser_data)
+  );
 
   dpd_tb_sequencer u_sequencer (
     .clk_core   (clk_core),
@@ -1146,7 +1152,7 @@ module dpd_tx_tb;
 
     reg_write(REG_CTRL, 32'hFFFF_FFFF);
     reg_read(REG_CTRL, data);
-    expect_word(data, 32'h0000_00F3, "CTRL with every bit written");
+    expect_word(data, 32'h0000_00F7, "CTRL with every bit written");
     reg_read(REG_STATUS, data);
     check(data[ST_PD_ACTIVE] === 1'b0, "pd_active with pd_bypass set");
     reg_write(REG_CTRL, 32'h0000_0040);
@@ -1877,6 +1883,7 @@ module dpd_tx_tb;
       "ring":       test_ring();
       "fullscale":  test_fullscale();
       "lagsearch":  test_lagsearch();
+      "invert":     u_invert.run();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -13,6 +13,7 @@ module controller_tb;
   localparam int SHORT_LATENCY = 10;
   localparam int NEVER = 32'h7fff_ffff;
   localparam int CLOSE_OFFSET = GUARD + DRAIN_CYCLES + 1;
+  localparam logic [31:0] ID_VALUE = 32'hD7D0_0101;
 
   localparam int KIND_REFRESH = 0;
   localparam int KIND_PASS = 1;
@@ -48,6 +49,7 @@ module controller_tb;
   logic        window;
   logic        ser_idle;
   logic        pd_active;
+  logic        ser_invert;
   logic        init_req;
   logic        init_ack;
   logic        swap_req;
@@ -403,6 +405,30 @@ module controller_tb;
     response_held <= {cr_ack, cr_status[0], cr_rdata};
     loop_delay_held <= loop_delay;
     mu_shift_held <= mu_shift;
+  end
+
+  // SER_INVERT MONITOR
+  // ser_invert follows CTRL bit 2 from the edge after the cycle of a register write, and a reset
+  // edge clears it. Compared in every cycle of every case.
+  logic ser_invert_model = 1'b0;
+  logic ser_invert_known = 1'b0;
+  int ser_invert_changes = 0;
+  int ser_invert_errors = 0;
+
+  always @(posedge clk) begin
+    if (ser_invert_known && (ser_invert !== ser_invert_model)) begin
+      if (ser_invert_errors < 5) begin
+        $display("MONITOR cycle %0d: ser_invert %b, expected %b", cycle, ser_invert, ser_invert_model);
+      end
+      ser_invert_errors++;
+    end
+    if (!rst_n) begin
+      ser_invert_model <= 1'b0;
+      ser_invert_known <= 1'b1;
+    end else if (dut.register_write && (dut.register_index == 3'd1)) begin
+      ser_invert_model <= dut.access_wdata[2];
+      ser_invert_changes += int'(dut.access_wdata[2] != ser_invert_model);
+    end
   end
 
   // STALE CAPTURE MONITOR
@@ -839,7 +865,7 @@ module controller_tb;
     start_fresh(1'b0);
 
     // registers with the gates closed
-    check_access("read ID", 1'b0, 16'h0000, '0, STATUS_OK, 1'b1, 32'hD7D0_0100);
+    check_access("read ID", 1'b0, 16'h0000, '0, STATUS_OK, 1'b1, ID_VALUE);
     check_access("write CTRL", 1'b1, 16'h0001, 32'hFFFF_FF50, STATUS_OK, 1'b0, '0);
     check_access("read CTRL", 1'b0, 16'h0001, '0, STATUS_OK, 1'b1, 32'h0000_0050);
     check_access("write LOOP_DELAY", 1'b1, 16'h0003, 32'hFFFF_ABCD, STATUS_OK, 1'b0, '0);
@@ -920,7 +946,7 @@ module controller_tb;
     strobe(1'b0, strobe_cycle);
     ticks(GUARD + 2);
     check_access("read table in drain", 1'b0, 16'h1000, '0, STATUS_BUSY, 1'b0, '0);
-    check_access("read register in drain", 1'b0, 16'h0000, '0, STATUS_OK, 1'b1, 32'hD7D0_0100);
+    check_access("read register in drain", 1'b0, 16'h0000, '0, STATUS_OK, 1'b1, ID_VALUE);
   endtask
 
   // CAPTURE ABANDON AND RETRY
@@ -1024,7 +1050,7 @@ module controller_tb;
       tick();
     end
     report("stale request after reset not served", fork_timed_out && (acks == 0));
-    check_access("access after stale request", 1'b0, 16'h0000, '0, STATUS_OK, 1'b1, 32'hD7D0_0100);
+    check_access("access after stale request", 1'b0, 16'h0000, '0, STATUS_OK, 1'b1, ID_VALUE);
 
     // reset while the response is held
     rc_we <= 1'b0;
@@ -1036,7 +1062,7 @@ module controller_tb;
     tick();
     checks_live = 1'b1;
     ticks(1);
-    report("response data kept through reset", cr_rdata == 32'hD7D0_0100);
+    report("response data kept through reset", cr_rdata == ID_VALUE);
     acks = 0;
     for (int i = 0; i < 200; i++) begin
       acks += int'(cr_ack);
@@ -1060,7 +1086,7 @@ module controller_tb;
       acks++;
     end
     report("request in first cycle after reset served", cr_ack && (cr_status == STATUS_OK)
-           && (cr_rdata == 32'hD7D0_0100));
+           && (cr_rdata == ID_VALUE));
     report("register response on the fourth edge", acks == 4);
     rc_req = 1'b0;
     ticks(40);
@@ -1099,7 +1125,7 @@ module controller_tb;
       tick();
     end
     report("new request answered with its own data", cr_ack && (cr_status == STATUS_OK)
-           && (cr_rdata == 32'hD7D0_0100));
+           && (cr_rdata == ID_VALUE));
     rc_req = 1'b0;
     ticks(40);
     acks = 0;
@@ -1118,7 +1144,42 @@ module controller_tb;
     rc_req = 1'b0;
     ticks(40);
     report("request raised in reset not served", acks == 0);
-    check_access("access after reset request", 1'b0, 16'h0000, '0, STATUS_OK, 1'b1, 32'hD7D0_0100);
+    check_access("access after reset request", 1'b0, 16'h0000, '0, STATUS_OK, 1'b1, ID_VALUE);
+  endtask
+
+  // LANE INVERSION
+  task automatic invert_cases();
+    int strobe_cycle;
+
+    start_fresh(1'b0);
+    report("ser_invert low after reset", ser_invert === 1'b0);
+    check_access("read ID", 1'b0, 16'h0000, '0, STATUS_OK, 1'b1, ID_VALUE);
+    check_access("read CTRL after reset", 1'b0, 16'h0001, '0, STATUS_OK, 1'b1, 32'h0000_0040);
+
+    // with the gates closed
+    check_access("write CTRL ser_invert", 1'b1, 16'h0001, 32'h0000_0044, STATUS_OK, 1'b0, '0);
+    report("ser_invert set with the gates closed", (ser_invert === 1'b1) && !gate_en_mod);
+    check_access("read CTRL ser_invert", 1'b0, 16'h0001, '0, STATUS_OK, 1'b1, 32'h0000_0044);
+    check_access("write LOOP_DELAY", 1'b1, 16'h0003, 32'h0000_0000, STATUS_OK, 1'b0, '0);
+    check_access("write ID", 1'b1, 16'h0000, 32'h0000_0000, STATUS_ERROR, 1'b0, '0);
+    report("ser_invert kept by other writes", ser_invert === 1'b1);
+    check_access("write CTRL all but ser_invert", 1'b1, 16'h0001, 32'hFFFF_FFFB, STATUS_OK, 1'b0, '0);
+    report("ser_invert cleared", ser_invert === 1'b0);
+    check_access("read CTRL all but ser_invert", 1'b0, 16'h0001, '0, STATUS_OK, 1'b1, 32'h0000_00F3);
+    check_access("write LOOP_DELAY bit 2", 1'b1, 16'h0003, 32'hFFFF_FFFF, STATUS_OK, 1'b0, '0);
+    report("ser_invert kept by a LOOP_DELAY write", ser_invert === 1'b0);
+
+    // with the gates open, then a one-cycle reset
+    strobe(1'b1, strobe_cycle);
+    ticks(4);
+    check_access("write CTRL every bit", 1'b1, 16'h0001, 32'hFFFF_FFFF, STATUS_OK, 1'b0, '0);
+    report("ser_invert set with the gates open", (ser_invert === 1'b1) && gate_en_mod);
+    check_access("read CTRL every bit", 1'b0, 16'h0001, '0, STATUS_OK, 1'b1, 32'h0000_00F7);
+    core_reset(1);
+    report("ser_invert cleared by a reset", ser_invert === 1'b0);
+    ticks(4);
+    check_access("read CTRL after a reset", 1'b0, 16'h0001, '0, STATUS_OK, 1'b1, 32'h0000_0040);
+    report("ser_invert follows CTRL in every cycle", (ser_invert_errors == 0) && (ser_invert_changes >= 3));
   endtask
 
   // ADAPT ENABLE CLEARED AND SET
@@ -1267,6 +1328,7 @@ module controller_tb;
     slow_release_run("slow release of the refresh ack", '{0, 1500, 0, 0, 0, 0});
     slow_release_run("slow release of swap and pass acks", '{1500, 0, 1500, 0, 0, 0});
     ring_reset_cases();
+    invert_cases();
     clear_cases();
     report("protocol monitors", monitor_errors == 0);
     $display("%0d passed, %0d failed", passed, failed);

@@ -13,6 +13,7 @@ RESET = 0x1
 IDLE = 0x2
 CHECK = 0x4
 CASE_START = 0x8
+INVERT = 0x10
 
 
 def tone(cycles, amplitude, offset_hz, phase=0.0):
@@ -25,15 +26,18 @@ def groups_of(samples):
     return [samples[i:i + modulator.PHASES] for i in range(0, len(samples), modulator.PHASES)]
 
 
-def write_case(lines, rng, samples, idle, reset_cycles, stats):
+def write_case(lines, rng, samples, idle, reset_cycles, stats, invert=None):
     groups = groups_of(samples)
-    expected = modulator.modulate(groups, idle, stats)
+    if invert is None:
+        invert = np.zeros(len(groups), dtype=bool)
+    expected = modulator.modulate(groups, idle, stats, invert)
     for cycle in range(reset_cycles):
-        flags = CHECK | (CASE_START if cycle == 0 else 0) | (IDLE if rng.integers(2) else 0)
+        inverted = bool(invert.any() and rng.integers(2))
+        flags = CHECK | (CASE_START if cycle == 0 else 0) | (IDLE if rng.integers(2) else 0) | (INVERT if inverted else 0)
         junk = [int(x) for x in rng.integers(-2048, 2048, modulator.PHASES)]
-        lines.append(f"{flags:x} {modulator.pack_group(junk):024x} {modulator.SER_IDLE:02x}")
+        lines.append(f"{flags:x} {modulator.pack_group(junk):024x} {modulator.SER_IDLE ^ (0xFF if inverted else 0):02x}")
     for cycle, group in enumerate(groups):
-        flags = RESET | CHECK | (IDLE if idle[cycle] else 0)
+        flags = RESET | CHECK | (IDLE if idle[cycle] else 0) | (INVERT if invert[cycle] else 0)
         lines.append(f"{flags:x} {modulator.pack_group(group):024x} {expected[cycle]:02x}")
 
 
@@ -86,6 +90,12 @@ def main():
     samples = tone(600, 1448, -41.5e6, 0.3)
     names.append("ser_idle")
     write_case(lines, rng, samples, idle_runs(rng, 600, False), 2, [])
+
+    # SER_INVERT
+    # Runs of one cycle and longer, across idle runs and the reset, as ring writes of CTRL set it.
+    samples = tone(600, 1448, 31.7e6, 0.7)
+    names.append("ser_invert")
+    write_case(lines, rng, samples, idle_runs(rng, 600, False), 3, [], ~idle_runs(rng, 600, False))
 
     # ONE-CYCLE RESET IN TRAFFIC
     samples = tone(500, 2047, -20.1e6, 1.1)

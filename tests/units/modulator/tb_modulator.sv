@@ -6,11 +6,12 @@ module tb_modulator;
   logic                       rst_n;
   logic [PHASES*INTERP_W-1:0] u_data;
   logic                       ser_idle;
+  logic                       ser_invert;
   logic [7:0]                 ser_data;
 
   string                      path;
   int                         fd;
-  logic [3:0]                 flags;
+  logic [4:0]                 flags;
   logic [PHASES*INTERP_W-1:0] word;
   logic [7:0]                 expected;
   int                         cases;
@@ -20,11 +21,12 @@ module tb_modulator;
   int                         cycle;
 
   dpd_modulator dut (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .u_data   (u_data),
-    .ser_idle (ser_idle),
-    .ser_data (ser_data)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .u_data     (u_data),
+    .ser_idle   (ser_idle),
+    .ser_invert (ser_invert),
+    .ser_data   (ser_data)
   );
 
   // CLOCK
@@ -40,6 +42,7 @@ module tb_modulator;
     rst_n = 1'b0;
     u_data = '0;
     ser_idle = 1'b0;
+    ser_invert = 1'b0;
     cases = 0;
     errors = 0;
     passed = 0;
@@ -68,6 +71,7 @@ module tb_modulator;
       @(negedge clk);
       rst_n = flags[0];
       ser_idle = flags[1];
+      ser_invert = flags[4];
       u_data = word;
       @(posedge clk);
       #1;
