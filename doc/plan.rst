@@ -238,7 +238,7 @@ frozen netlist the scan-inserted cells take 10,663 um² (runs: Placement at one 
 That gives 51.81% starting utilisation. A later RTL change needs a reason from a report, a review
 or a failing test, and moves the outline only through this computation.
 
-Three RTL changes came after the freeze, each with its reason.
+Three RTL changes came after the freeze for 1.0, each with its reason.
 
 - ``dpd_adapt_control``: a clear of ``adapt_enable`` discards the capture and any update not yet
   swapped in (review finding S7, a pass could train on an old capture).
@@ -250,6 +250,14 @@ Three RTL changes came after the freeze, each with its reason.
 
 A generic Yosys synthesis of the three modules alone counts 14, 119 and -1 cells more than at
 the freeze. That is well below one row of the outline, so the outline stays as frozen.
+
+Release 1.1 added the serializer lane inversion (CTRL bit 2 ``ser_invert``, ID 0xD7D0_0101) as an
+ECO on the 1.0 layout, with its RTL change kept as a patch. For release 1.2 that patch is taken
+into the RTL, model, testbench and unit tests, which is a fourth change after the freeze. Its
+reason is the 1.1 function, which 1.2 implements again from RTL (Interface, Lane inversion). From
+1.2 on the floorplan stage keeps the frozen height of 144.720 um rather than recomputing it from
+the netlist, so that the outline, the pins and the abstract stay those of 1.1. The stage fails if
+a netlist would fill more than 52% of that outline.
 
 The regions follow the data flow. The gain tables sit in the top-left between the predistorter
 and the adaptation, in facing pairs across channels that hold the table-port logic. The capture

@@ -15,12 +15,14 @@ read_constraints constraints/${design}_func.sdc
 check_constraints
 
 # OUTLINE
-# The die is 1.6 times as wide as high and fixed by the starting utilisation, counted as
-# (standard cells + macros) / (core - keep-out). The keep-out takes 25% of the width and 30% of the
-# height at the bottom-right corner. The core is inset by 2.16 um, which is on the row, site and M4
-# and M5 track grids. Widths are whole sites and heights whole rows.
+# The die is 1.6 times as wide as high. Its height was fixed at RTL freeze by 52% starting
+# utilisation, counted as (standard cells + macros) / (core - keep-out), and later releases keep it so
+# that the abstract stays the same. The keep-out takes 25% of the width and 30% of the height at the
+# bottom-right corner. The core is inset by 2.16 um, which is on the row, site and M4 and M5 track
+# grids. Widths are whole sites and heights whole rows.
 set aspect 1.6
 set utilisation 0.52
+set height 144.720
 set keepout_width_share 0.25
 set keepout_height_share 0.30
 set margin 2.16
@@ -47,16 +49,14 @@ proc snap_down {value grid} {
   expr {floor($value / $grid + 1e-9) * $grid}
 }
 
-set height [expr {2 * $margin + $grid_y}]
-while 1 {
-  set width [expr {round($aspect * $height / $grid_x) * $grid_x}]
-  set keepout_left [snap_down [expr {(1 - $keepout_width_share) * $width}] $grid_x]
-  set keepout_top [snap_up [expr {$keepout_height_share * $height + $rail_width / 2}] $grid_y]
-  set core_area [expr {($width - 2 * $margin) * ($height - 2 * $margin)}]
-  set keepout_area [expr {($width - $margin - $keepout_left) * ($keepout_top - $margin)}]
-  set fill [expr {($cell_area + $macro_area) / ($core_area - $keepout_area)}]
-  if {$fill <= $utilisation} break
-  set height [expr {$height + $grid_y}]
+set width [expr {round($aspect * $height / $grid_x) * $grid_x}]
+set keepout_left [snap_down [expr {(1 - $keepout_width_share) * $width}] $grid_x]
+set keepout_top [snap_up [expr {$keepout_height_share * $height + $rail_width / 2}] $grid_y]
+set core_area [expr {($width - 2 * $margin) * ($height - 2 * $margin)}]
+set keepout_area [expr {($width - $margin - $keepout_left) * ($keepout_top - $margin)}]
+set fill [expr {($cell_area + $macro_area) / ($core_area - $keepout_area)}]
+if {$fill > $utilisation} {
+  error [format "outline: the netlist fills %.2f%% of the frozen outline, above %.0f%%" [expr {100 * $fill}] [expr {100 * $utilisation}]]
 }
 
 puts [format "outline: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]

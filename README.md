@@ -15,7 +15,9 @@ predistorter green, interpolator yellow, modulator cyan, capture magenta, adapta
 dark green, ring node purple, ingress blue. The routed picture with the supply straps is
 doc/layout_final.png (`make picture-final`).
 
-**Status: released as 1.1 at 4662665; 1.0 was released at 875fe40.**
+**Status: release 1.1 stands at 4662665 and release 1.0 at 875fe40. main holds 1.1's function in
+its sources and builds release 1.2, a new implementation with less area and power and the same
+abstract, which is in progress (Release 1.2 below).**
 
 Release 1.0: `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of 875fe40, with build/ linked
 to an empty folder, rebuilt the design from RTL to GDS in 88 minutes and gave SIGNOFF PASS with 30
@@ -26,7 +28,7 @@ after freeze for review findings S7 and S8 and for the four-state simulation (Fl
 plan).
 
 Release 1.1: version 1.1 adds the serializer lane inversion (CTRL bit 2 `ser_invert`, ID
-0xD7D0_0101) as an ECO of 19 cells on the final 1.0 database (`make eco`, runs: ECO 1.1), with the
+0xD7D0_0101) as an ECO of 19 cells on the final 1.0 database (`make eco` at 4662665, runs: ECO 1.1), with the
 layout of 1.0 frozen. `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of 4662665, with
 build/ linked to an empty folder, rebuilt 1.0 byte for byte, made the ECO, and gave SIGNOFF PASS for
 both configurations, dpd_tx (30 passed) and dpd_tx-eco (31 passed), with every own check of both
@@ -97,7 +99,7 @@ Closed:
   placement with `signoff --early`, the floorplan check and the area report, each with its failing
   case, and for 1.1 the patched copy's function checks and unit tests (19 steps, 23 minutes in a
   fresh clone of fc4ec81, run beside the release run of 1.1).
-- Version 1.1 (runs: ECO 1.1): the lane inversion is a patch set in eco/ that `make eco-source`
+- Version 1.1 (runs: ECO 1.1), as it stands at 4662665: the lane inversion is a patch set in eco/ that `make eco-source`
   applies to a copy of the sources, with its own bench run, unit tests, coverage and mutants, and
   an ECO stage (eco/ser_invert.tcl) on the final 1.0 database that adds 19 cells, moves none and
   reroutes 43 nets (the 39 whose pins changed, and four beside the new wires whose segments the
@@ -136,6 +138,32 @@ Open, and noticed but left alone:
   (dpd_tx) and of the checkout's ECO run (dpd_tx-eco); each release run matched them (23 of 23).
 
 ## Releases
+
+### 1.2 (in progress)
+
+Release 1.2 implements 1.1's function and register map again from RTL, with the same outline, pins
+and pin order, so that the chip swaps GDS, netlist and models and keeps its floorplan. The 1.1
+change was taken into the sources as a change after freeze (Floorplan in the plan): the patches of
+1.1 are applied to rtl/, model/, tb/ and tests/, the bench runs `+test=invert` too, and the ECO
+machinery left main. The testbench and its vectors are now the specification's locked 1.1 bench.
+The floorplan stage keeps the frozen height of 144.720 um instead of recomputing the outline from
+the netlist, and fails if the netlist would fill more than 52% of it.
+
+### Rebuilding 1.0 and 1.1
+
+Each release is rebuilt from its own commit, in a clone with build/ linked to an empty folder:
+
+```
+git clone <this repository> dpd_tx-1.1 && cd dpd_tx-1.1 && git checkout 4662665
+mkdir -p /var/cache/dpd_tx-1.1 && ln -s /var/cache/dpd_tx-1.1 build
+make signoff SIGNOFF_FLAGS=--release
+```
+
+Commit 875fe40 rebuilds 1.0 the same way, and 4662665 rebuilds 1.0 and then makes the 1.1 ECO on
+it. The sign-off command compares a project's testbench with the specification's locked one,
+which is now 1.1's bench as folded into main. At either release commit `lock` therefore fails,
+and the other checks are expected to repeat their release run; this has not been run since the
+fold.
 
 ### 1.1
 
@@ -194,9 +222,7 @@ Open, and noticed but left alone:
 | tests/ | unit tests (tests/units/), the reset and scan benches, testbench vectors and failing cases (tests/cases/) |
 | constraints/ | SDC for the functional and scan-shift modes |
 | flow/ | the Tcl flow, one script a stage, and the hand-off views |
-| views/ | the committed text views (LEF, Liberty, SDC) of 1.0, written by `make views` |
-| views-1.1/ | the committed text views of 1.1, written by `make eco-views` |
-| eco/ | the 1.1 change: patches to RTL, model, bench and unit tests, the patched copy's design file, and the ECO stage |
+| views/ | the committed text views (LEF, Liberty, SDC), written by `make views`; 1.1's until 1.2's are built |
 | scripts/ | CI, `make signoff`, and the project's own checks |
 | signoff/ | the sign-off configuration, the specification's locked limits and the pending list |
 | doc/ | the specification (plan.rst), interface, design review and integration notes |
@@ -213,7 +239,7 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME` (default /opt/orfs/flow).
 | command | what it does |
 |---|---|
 | `make ci` | the test command: what CI runs (about 25 minutes) |
-| `make signoff` | 1.0 from RTL to GDS with its views, sign-off run and own checks, then the 1.1 ECO with its own (about three and a half hours); `SIGNOFF_FLAGS=--record` or `--release` go to both sign-off runs |
+| `make signoff` | the design from RTL to GDS with its views, the sign-off run and the own checks (about two and a half hours); `SIGNOFF_FLAGS=--record` or `--release` go to the sign-off run |
 | `make synth`, `make floorplan`, `make place` | the flow to placement, into build/dpd_tx/ |
 | `make cts`, `make route`, `make eco`, `make finish` | clock tree with shift-mode hold, routing, timing ECO, fill and GDS |
 | `make views` | the hand-off views (GDS, LEF, Liberty for each corner and mode, netlists, SPEF, SDC) |
@@ -226,11 +252,6 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME` (default /opt/orfs/flow).
 | `make check` | the floorplan check on the placed database (`make check-fails`) |
 | `make picture`, `make picture-cells`, `make picture-final` | the placed layout, the final cells (the picture above) and the routed layout |
 | `make views-commit` | copies the built text views into views/ |
-| `make eco-source`, `make eco-synth`, `make eco-units` | the patched 1.1 sources in build/dpd_tx_eco/src, their synthesis and unit tests |
-| `make eco` | the 1.1 ECO on the final 1.0 database, to build/dpd_tx_eco/6_final.odb and GDS |
-| `make eco-views`, `make eco-views-commit`, `make eco-view-check` | the views of 1.1, copied into views-1.1/ and checked |
-| `make eco-paths`, `make eco-clock-report`, `make eco-scan-shift`, `make eco-reset-x`, `make eco-rxslot-power`, `make eco-area-report` | the own checks on 1.1 |
-| `signoff run signoff/dpd_tx_eco.toml` | the sign-off of 1.1 |
 | `make view-check` | the models' port arcs and the LEF against the routed design (`make test-view-check`) |
 | `make exception-report`, `make gate-report`, `make hold-buffers` | the tables of exceptions, gate enables and hold buffers (`make test-tables`) |
 | `signoff run signoff/dpd_tx.toml --only lock,design,bench` | the testbench under sign-off |
