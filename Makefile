@@ -13,7 +13,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 SDC := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
 SETUP := flow/setup.tcl
 
-.PHONY: all synth floorplan place cts route eco finish clock-report test-clock exception-report gate-report hold-buffers test-tables check check-fails picture picture-cells picture-final views views-commit view-check test-view-check area-report test-area rxslot-power test-rxslot-power shift-power test-shift-power scan-shift test-scan reset-x test-reset-x signoff ci clean FORCE
+.PHONY: all synth floorplan place cts route eco finish clock-report test-clock exception-report gate-report hold-buffers test-tables check check-fails picture picture-cells picture-final views views-commit view-check test-view-check area-report test-area rxslot-power test-rxslot-power shift-power test-shift-power scan-shift test-scan reset-x test-reset-x breakdown test-breakdown signoff ci clean FORCE
 all: place
 
 # INPUT STAMPS
@@ -311,6 +311,18 @@ reset-x:
 
 test-reset-x:
 	tests/cases/reset_x_unreset_output/run.sh
+
+# POWER AND AREA BREAKDOWN
+# Full-load power at SS by group, unit and class, and the placed cells and area by unit and class,
+# from the workload activity of the last make rxslot-power in the same build folder. The database is
+# no prerequisite, so this never rebuilds a stage, and the script fails when an input is missing.
+DESIGN_JSON ?= design.json
+
+breakdown:
+	scripts/power_breakdown.sh $(BUILD) $(DESIGN_JSON)
+
+test-breakdown:
+	tests/cases/breakdown_missing_activity/run.sh $(BUILD) $(DESIGN_JSON)
 
 # SIGN-OFF
 # The flow to GDS, the sign-off command and the project's own checks and views. It takes about two

@@ -170,3 +170,12 @@ stage, and area is the standard-cell area. A dash means that the stage was not r
      - 0
      - 0
      - 12,067
+   * - baseline-1.1
+     - the commit that adds ``scripts/power_breakdown.sh``, on the release-1.1 database
+     - power by group, unit and class at SS, full load (``make breakdown``): 31.21 mW standard cells, 86,513 placed cells
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 12,067

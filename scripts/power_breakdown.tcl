@@ -55,7 +55,7 @@ puts $report
 
 set table [open $::env(INSTANCE_POWER) w]
 puts $table "# kind name internal_w switching_w leakage_w output_per_s clock_per_s"
-foreach group {Sequential Combinational Clock Macro Total} {
+foreach group {Sequential Combinational Clock Macro Pad Total} {
   set number {([-+0-9.eE]+)}
   if {![regexp -line "^$group\\s+$number\\s+$number\\s+$number\\s+$number" $report -> internal switching leakage total]} {
     fail "no $group line in the power report"
