@@ -580,6 +580,480 @@ Most of the buffers pad the scan links. The SI checks of the scan flops are time
 functional mode too, since the ``scan_en`` constant removes no check (table above), and a link
 from one flop's QN to the next SI has almost no delay. No buffer serves a crossing, since the crossings carry no hold check.
 
+Release 1.2
+===========
+
+Release 1.2 implements 1.1's function and register map again from RTL with less area and power.
+The outline, pins and pin order stay those of 1.1, so the abstract is the same and the chip keeps its
+floorplan. The starting point is the breakdown of the 1.1 database at SS over the workload
+activity (runs: Baseline of release 1.1). Flops draw 16.9 of the 31.2 mW of standard-cell power,
+most of it at their clock pins, and the clock network 6.6 mW. The three complex multipliers hold
+21% of the placed cells, and 6,012 hold buffers (4,256 on scan inputs) 7%.
+
+.. list-table:: Targets of release 1.2
+   :header-rows: 1
+
+   * - figure
+     - 1.1
+     - 1.2
+   * - hold buffers, all classes
+     - 6,010
+     - 1,500 or fewer
+   * - hold buffers on scan inputs
+     - 4,256
+     - 400 or fewer
+   * - cells after synthesis
+     - 76,228
+     - 72,000 or fewer
+   * - placed cells
+     - 86,513
+     - 79,000 or fewer
+   * - standard-cell area
+     - 12,067 um²
+     - 11,200 um² or less
+   * - standard-cell power at full load, SS, workload activity
+     - 31.21 mW
+     - 28.1 mW or less
+
+Every other figure holds as in 1.1: sign-off in both modes at every corner, setup at SS no worse
+than +28.0 ps, hold at least 6 ps beyond the uncertainty at FF in both modes, ``clk_core``
+insertion 350 ps or less and skew 80 ps or less over every flop and macro pin (local gates
+included), regional gate outputs within 25 ps, receive-slot power 15% of full load or less, SLVT
+35% or less, IR drop 3% or less, and a LEF equal byte for byte to 1.1's.
+
+Complex products and squares
+----------------------------
+
+The predistorter's and the adaptation lane's ``dpd_cmul`` form the product
+(a_i + j a_q)(b_i + j b_q) from three real products instead of four:
+
+- k1 = b_i (a_i + a_q), k2 = a_i (b_q - b_i), k3 = a_q (b_i + b_q)
+- p_i = k1 - k3 = a_i b_i - a_q b_q, p_q = k1 + k2 = a_i b_q + a_q b_i
+
+The three pre-sums take 17 bits. Each product has a 16-bit Booth-coded multiplier and a 17-bit
+multiplicand and stays within 2^31 in magnitude, so 33 bits hold it, and the outputs keep their 33
+bits. The worst case is every operand at -32768: k1 = k3 = 2^31 and k2 = 0, which gives p_i = 0 and
+p_q = 2^31. The latency stays three cycles:
+
+- stage 1 registers the three pre-sums and the radix-4 Booth digits of b_i, a_i and a_q
+- stage 2 registers each product as a high part (bits 16 and up) and a low part, summed apart to
+  keep the carry chains short
+- stage 3 registers p_i and p_q from the four parts of two products
+
+The energy unit's sum of squares of the error, a² + b², moves from a ``dpd_cmul`` with half its outputs
+unused to ``dpd_square_sum``. A square needs only the cross products above its diagonal, at twice
+their weight. Each operand is folded to 15 bits by its sign (y = x XOR s, so x² = y² + s(2y + 1)),
+so -32768 needs no 17th bit, and the result is at most 2^31 in 32 bits. It keeps the three stages:
+fold, the two squares as high and low parts, and the sum.
+
+Both are bit-exact against the model for every operand, which the unit tests check at the extreme
+operands (-32768 and 32767 in every position) and on random operands, and the locked testbench
+checks on the chain.
+
+Register bank clock gates
+-------------------------
+
+Release 1.2 stops the clock of register banks that load rarely. A bank is a group of registers in
+one unit that load under one enable. Its enable drives a ``dpd_clock_gate`` (an ``ICGx2``) whose
+output clocks the bank, and the registers lose their recirculating multiplexer. The gates sit below
+the regional gates of tbl, cap and adp and below the controller leg's gate, so a stopped region
+stops its local gates too. Each gate is named ``u_gate_<bank>`` and its output ``clk_<bank>``.
+
+We gate a bank when it holds 16 bits or more, its enable is a register or at most four levels of
+logic from registers of the same regional clock, and it loads in a small part of the cycles. An
+enable never depends on a register that its own gate clocks, so no gate can lock itself closed.
+
+The enable of each gate covers every condition under which the bank's registers are assigned. While
+it is low the registers hold, exactly as behind their multiplexer, so the function is unchanged. Where
+a bank has several load conditions, the gate takes their OR and the inner conditions stay as
+multiplexers. A bank with a synchronous reset adds the inverted reset to its enable, so the reset
+reaches it while the regions are held open.
+
+Banks
+~~~~~
+
+The duty is the share of cycles in which the enable is high over the power window of the
+``workload`` run (10,597 to 22,347 ns, 12,484 cycles), counted at each gate on the RTL. The pass runs
+in about half of that window, so an enable of one window phase is high in 8.2% of the cycles. Bits
+are the flops on each gate after synthesis at one lane. The saving assumes 1.05 uW of clock-pin
+power for each flop (the baseline's figure for a flop that never toggles) and 0.3 uW of leaf clock
+net, both scaled by one less the duty, and charges 2 uW for each gate (the regional ``ICGx2`` draws
+1.7 uW internal and 0.2 uW leakage in the baseline).
+
+.. list-table:: Gated banks, adaptation (``clk_adp``)
+   :header-rows: 1
+
+   * - bank
+     - registers
+     - bits
+     - enable
+     - source
+     - duty
+     - saving (mW)
+   * - feedback history
+     - ``y_history``
+     - 192
+     - ``phase_hit`` of the feedback offset
+     - phase counter and ``pass_run``, two levels
+     - 8.2%
+     - 0.236
+   * - index history
+     - ``index_history``
+     - 48
+     - ``phase_hit`` of the index offset
+     - two levels
+     - 8.2%
+     - 0.057
+   * - early gains, one bank a tap
+     - ``active_early``
+     - 3 x 32
+     - ``phase_hit`` and ``active_flight[m][2]``
+     - three levels
+     - 4.1% to 8.2%
+     - 0.115
+   * - gains
+     - ``gain``
+     - 96
+     - ``phase_hit`` of the gain offset
+     - two levels
+     - 8.2%
+     - 0.117
+   * - held products, taps 0 and 1
+     - ``held_i``, ``held_q``
+     - 2 x 66
+     - ``phase_hit`` of each product
+     - two levels
+     - 8.2%
+     - 0.160
+   * - estimate sums
+     - ``sum_i``, ``sum_q``
+     - 42
+     - ``phase_hit`` of the sum offset
+     - two levels
+     - 8.2%
+     - 0.050
+   * - estimate
+     - ``estimate_i``, ``estimate_q``
+     - 32
+     - ``phase_hit`` of the estimate offset
+     - two levels
+     - 8.2%
+     - 0.038
+   * - reference sample
+     - ``z_sample``
+     - 32
+     - ``pass_run`` and ``ref_valid[3]``
+     - one level
+     - 8.2%
+     - 0.038
+   * - error
+     - ``error``
+     - 32
+     - ``phase_hit`` of the error offset
+     - two levels
+     - 8.2%
+     - 0.038
+   * - refresh counters
+     - ``refresh_read_count``, ``refresh_write_count``
+     - 54
+     - ``refresh_start`` or ``refresh_run``
+     - four levels
+     - 2.8%
+     - 0.069
+   * - rounded products, one bank a tap
+     - ``rounded_i``, ``rounded_q`` in ``dpd_shadow_rmw``
+     - 3 x 36
+     - ``round_load``
+     - two levels
+     - 8.2%
+     - 0.129
+   * - shifted deltas and entries, one bank a tap
+     - ``delta_i``, ``delta_q``, ``entry`` in ``dpd_shadow_rmw``
+     - 3 x 66
+     - ``shift_load``
+     - two levels
+     - 8.2%
+     - 0.240
+   * - shadow write data, one bank a tap
+     - ``wdata`` in ``dpd_shadow_rmw``
+     - 3 x 32
+     - ``refresh_load`` or ``update_load``
+     - three levels
+     - 10.3%
+     - 0.111
+   * - lane operands
+     - ``operand_a``, ``operand_b`` in ``dpd_adapt_lane``
+     - 64
+     - ``lane_lag`` or ``pass_run``
+     - one level
+     - 50.3%
+     - 0.041
+   * - lag accumulators
+     - ``correlation``, ``energy`` in ``dpd_lag_search``
+     - 132
+     - ``start`` or any ``sum_enables``
+     - four levels
+     - 0.8%
+     - 0.175
+
+.. list-table:: Gated banks, predistorter and tables (``clk_tbl``)
+   :header-rows: 1
+
+   * - bank
+     - registers
+     - bits
+     - enable
+     - source
+     - duty
+     - saving (mW)
+   * - sample history
+     - ``history``
+     - 192
+     - ``x_valid``
+     - ``sample_phase`` of the ingress, one level
+     - 25%
+     - 0.192
+   * - table indices
+     - ``index_0`` to ``index_2``
+     - 24
+     - ``phase_2``
+     - one level
+     - 25%
+     - 0.022
+   * - output sample
+     - ``z_i``, ``z_q``
+     - 32
+     - ``phase_2``
+     - one level
+     - 25%
+     - 0.030
+   * - read data, one bank a table
+     - ``rdata`` in ``dpd_table_port``
+     - 6 x 32
+     - ``read_done``, a new register set by a read at the macro
+     - register
+     - 8.2% shadow, 35.3% active
+     - 0.192
+   * - write data, one bank a table
+     - ``wdata_q`` in ``dpd_table_port``
+     - 6 x 32
+     - ``write`` of the request select
+     - four levels
+     - 10.2% shadow, 0% active
+     - 0.234
+   * - ring read data
+     - ``ring_tbl_rdata`` in ``dpd_table_ring``
+     - 32
+     - ring read complete
+     - two levels
+     - under 0.1%
+     - 0.041
+
+.. list-table:: Gated banks, capture (``clk_cap``) and controller (``clk_ctl``)
+   :header-rows: 1
+
+   * - bank
+     - registers
+     - bits
+     - enable
+     - source
+     - duty
+     - saving (mW)
+   * - reference read data
+     - ``rdata`` of ``u_ref_port``
+     - 64
+     - ``read_done``
+     - register
+     - 9.0%
+     - 0.077
+   * - feedback read data
+     - ``rdata`` of ``u_fb_port``
+     - 64
+     - ``read_done``
+     - register
+     - 9.1%
+     - 0.077
+   * - even sample
+     - ``even_sample`` in ``dpd_ref_capture``
+     - 32
+     - ``take`` and not ``count[0]``
+     - two levels
+     - 4.1%
+     - 0.039
+   * - odd sample and word address
+     - ``odd_sample``, ``write_addr`` in ``dpd_ref_capture``
+     - 41
+     - ``take`` and ``count[0]``
+     - two levels
+     - 4.1%
+     - 0.051
+   * - ring read data
+     - ``ring_cap_rdata`` in ``dpd_capture_ring``
+     - 32
+     - ``data_ready``
+     - register
+     - under 0.1%
+     - 0.041
+   * - ring access
+     - ``access_we``, ``access_addr``, ``access_wdata``
+     - 49
+     - ``access_take``
+     - two levels
+     - 0.6%
+     - 0.064
+   * - ring response
+     - ``cr_status``, ``cr_rdata``
+     - 34
+     - decode, table or capture completion
+     - three levels
+     - 0.6%
+     - 0.044
+   * - pass results
+     - ``pass_count``, ``last_lag``, ``last_error``
+     - 43
+     - ``pass_finish`` or reset
+     - two levels
+     - under 0.1%
+     - 0.056
+   * - swap count
+     - ``swap_count``
+     - 16
+     - ``swap_finish`` or reset
+     - three levels
+     - under 0.1%
+     - 0.020
+   * - abandon count
+     - ``abandon_count``
+     - 16
+     - ``capture_abandon`` or reset
+     - three levels
+     - under 0.1%
+     - 0.020
+   * - settings
+     - ``pd_bypass``, ``adapt_enable``, ``ser_invert``, ``mu_shift_setting``, ``loop_delay_setting``
+     - 23
+     - ``register_write`` or reset
+     - four levels
+     - under 0.1%
+     - 0.029
+
+In all, 51 gates clock 2,432 flops, and the estimate is 2.8 mW at SS full load: 1.61 mW in the
+adaptation, 0.71 mW in the predistorter and tables, 0.29 mW in the capture and 0.23 mW in the
+controller. The enable multiplexers leave with them, so synthesis gives 2,753 cells and 260 um² less
+than without the gates (73,489 cells against 76,242). The table ports add six flops for
+``read_done``. The receive-slot figure falls too, since the controller's banks run in every slot.
+
+Two kinds of register had no enable before and get one here. The table port's read register copied
+the macro output in every cycle, but the output changes only on the edge of a read, so loading it
+one cycle after each read (``read_done``) gives the same value in every cycle. The table port's write
+data register only matters in a cycle that writes the macro, so it loads only when ``write`` is high.
+Its value in other cycles differs from 1.1, but no output or other register can see it.
+
+Banks left out
+~~~~~~~~~~~~~~
+
+- The modulator and interpolator load in most cycles. So do the predistorter's gain, operand and
+  sum registers, and its complex multiplier.
+- The ring node runs on the 100 MHz ``clk_ring``, where its 233 flops draw 0.03 mW in all.
+- The feedback capture's write data (64 bits on ``clk_obs`` at 265.6 MHz) would save about 0.02 mW.
+- Banks of fewer than 16 bits, such as ``valid_window``, ``minus_wins_q`` and the capture ports'
+  address registers.
+- The lag multipliers (``dpd_lag_multiplier``, 2 x about 180 flops, busy only during the lag search),
+  the energy unit's operand (32 bits, ``lane_enable``), the magnitude units of the lag search and
+  the pipelines of the magnitude index and the complex multipliers. They are changed in this release
+  for area, and are gated only after that change, from their own enables or from a pipeline-valid
+  enable. Together they are worth about 0.5 mW.
+
+Scan and test_mode
+~~~~~~~~~~~~~~~~~~
+
+``test_mode`` goes from its port into the predistorter, capture, adaptation and controller, and
+from there to every submodule that holds a gate. It drives the test enable (SE) of each local gate,
+as it does at the regional gates. In scan shift ``test_mode`` is high, so every local gate is open and
+every flop of a chain is clocked on each shift edge, whatever its functional enable. The chains are
+stitched by location as before and stay within ``clk_core``. In the shift mode's constraints the
+``test_mode`` constant stops the clock at the local gates as it does at the regional ones, so the
+flow's shift sessions take it off for these gates as well. While ``test_mode`` is high the enables are
+not observed through the gates. Only the shift is tested, so nothing is lost against 1.1.
+
+Gating check
+~~~~~~~~~~~~
+
+The ICG's setup and hold checks on ENA are timed against its own CLK pin. A local gate's CLK pin
+hangs from the regional tree above the leaves, and its bank's flops come one gate delay and one
+small tree later, at the same insertion as every other flop. An enable path starts at a leaf flop
+and ends at that earlier pin, so it loses this difference, about 100 ps, at setup and gains it at
+hold. With at most four levels of logic the setup slack at SS is expected above 400 ps, against
+more than 530 ps for the regional gates, and at FF the same difference gives the hold check about
+100 ps of margin before any logic is counted. The regional gates keep their rule of a register with
+no logic between. The gate report must list the local gates apart from the five regional ones, with
+their setup and hold slacks at SS and FF, and fail when a start point behind ENA is not a register.
+
+Each local gate adds its delay to its branch, so the clock tree stage builds a tree below every
+local gate and balances it against the rest of its region. The 1.1 build reached 290.5 ps of
+insertion at SS against the 350 ps limit and 50.3 ps of skew against 80 ps. A bank of 16 to 256 flops
+needs one or two levels of leaf buffers, so we expect the gated branches to fit within the same
+insertion and skew, with the gate itself at about one buffer's delay.
+
+Reset and unknown values
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every enable is qualified by registers that the core reset clears (the pass, refresh, search and
+port state, the sample phase, ``read_done`` and the controller's request and acknowledge registers),
+so no enable is unknown once the reset has been held for its two edges. A bank whose registers have
+a synchronous reset opens for the reset. Banks without a reset hold data that no control output
+reads before it is written, as in 1.1. The four-state reset simulation (``make reset-x``) covers
+this with the platform's gate model, in which an unknown enable gives an unknown gated clock.
+
+That simulation cannot show a bank whose enable lacks the reset term. Before the reset the enable
+is unknown, and the simulator takes the first unknown edge of the gated clock as a clock edge, which
+loads the reset values. With the reset term removed from the settings bank it still passed. The
+reset term is therefore a review item, and the four banks with a synchronous reset (pass results,
+swap count, abandon count and settings) carry it.
+
+
+Scan order after the clock tree
+-------------------------------
+
+The chains are stitched by location after placement, as before, and stitched again once the
+clock tree is built and before hold repair. A link from one flop's QN to the next flop's SI needs no
+padding when the capture clock arrives no later than the launch clock, and in 1.1 about half of
+the links joined flops of different leaves, which took 4,256 hold buffers. The new order takes the
+leaves depth first from each clock port, the later branch first, so that a chain runs from the
+latest arrival down and neighbouring leaves share most of their clock path. Inside a leaf the chain
+enters at the earliest flop and leaves at the latest, with the flops between in a short path. The
+chains are cut from that order in equal lengths, so they stay 16 (0 to 13 on ``clk_core``, 14 on
+``clk_obs``, 15 on ``clk_ring``), one clock domain each, with their ports where they were. Arrivals
+are the early ones at FF, where hold is checked. The flops behind a local gate form leaves of their
+own below it and are ordered the same way.
+
+Hold repair
+-----------
+
+Hold is repaired after the chains are stitched again, with the fewest and smallest cells: a delay
+cell where one buffer's delay is not enough. The flow keeps at least 6 ps beyond the 8 ps
+uncertainty at FF in both modes, as the integration notes promise. The SRAM inputs (929 buffers in
+1.1) are examined at their cause, which is the arrival of the macro clock pins against the
+launching flops, the macro model's hold time and the 0.90 and 1.10 derates on the macros.
+
+``clk_ring`` entry
+------------------
+
+The entry buffer at the ``clk_ring`` port drove 110 um of wire to the tree's root buffer, with
+127.6 ps of slew at SS at the root's input. Repeaters now split that wire every 60 um or less, so
+that no pin of the ``clk_ring`` tree sees more than 60 ps at SS.
+
+Power figures
+-------------
+
+Standard-cell power at full load is measured as the receive-slot power script measures it: the
+final netlist simulated in Verilator over the ``workload`` run, its pin activity in the window from
+10,597 to 22,347 ns, the SS libraries and the final SPEF, in OpenSTA. ``make breakdown`` reads the
+same activity and sorts every cell's power into groups (clock network, registers, logic, macros,
+leakage), units and classes, and its standard-cell sum must equal the script's figure. Macro power
+comes from typical-only views that charge a fixed energy on every clock edge, so it is an estimate
+and outside the standard-cell figure.
+
 Units
 =====
 
