@@ -191,9 +191,8 @@ if {$setup < 0 || $hold < $hold_goal || [dict size $slow_leaves] || [llength $sh
     }
   }
   # ACCESS
-  # The router can stop on a pin that the round left alone, whose access the old wires around it
-  # block (DRT-1231). The stage then records the pin and make runs it again, and in that session
-  # every net of the cells within 2 um of the pin loses its wires too.
+  # A pin that the router still stops on (DRT-1231) is recorded and make runs the stage again. In
+  # that session every net of the cells within 2 um of the pin loses its wires too.
   set access_file $build/5_eco.access
   if {[file exists $access_file]} {
     set file [open $access_file]
@@ -221,6 +220,73 @@ if {$setup < 0 || $hold < $hold_goal || [dict size $slow_leaves] || [llength $sh
     }
   }
 
+  # WIRE JOINTS IN PINS
+  # The router saves a wire in pieces that meet on the edges of its routing windows. A joint inside
+  # a pin can leave the window past it with the pin at a wire end but none of its access points, and
+  # the router then stops (DRT-1231), as it did on the scan enable wire at sample_phase[1]/SE. Every
+  # net whose old wire has a joint inside one of its own pins is routed again.
+  set decoder [odb::dbWireDecoder]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL" || [dict exists $touched [$net getName]]} continue
+
+    set ends {}
+    set vias {}
+    set layer ""
+    set last {}
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op == $odb::dbWireDecoder_PATH} {
+        set layer [[$decoder getLayer] getName]
+        set last {}
+      } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+        if {$op == $odb::dbWireDecoder_POINT} {
+          set point [$decoder getPoint]
+        } else {
+          set point [lrange [$decoder getPoint_ext] 0 1]
+        }
+        if {[llength $last] && $point ne $last} {
+          dict incr ends [list $layer {*}$last]
+          dict incr ends [list $layer {*}$point]
+        }
+        set last $point
+      } elseif {$op == $odb::dbWireDecoder_TECH_VIA || $op == $odb::dbWireDecoder_VIA} {
+        dict set vias $last 1
+        if {$op == $odb::dbWireDecoder_TECH_VIA} {
+          set via [$decoder getTechVia]
+        } else {
+          set via [$decoder getVia]
+        }
+        set bottom [[$via getBottomLayer] getName]
+        set layer [expr {$layer eq $bottom ? [[$via getTopLayer] getName] : $bottom}]
+      } elseif {$op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT
+                || $op == $odb::dbWireDecoder_VWIRE} {
+        error "eco: the wire of [$net getName] branches, and the joint search reads only plain paths"
+      }
+    }
+
+    set joint ""
+    dict for {end count} $ends {
+      lassign $end layer x y
+      if {$count < 2 || [dict exists $vias [list $x $y]]} continue
+      foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
+        foreach shape [$iterm getGeometries] {
+          lassign $shape shape_layer rect
+          if {[$shape_layer getName] eq $layer && [$rect xMin] <= $x && $x <= [$rect xMax]
+              && [$rect yMin] <= $y && $y <= [$rect yMax]} {
+            set joint "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] ($x, $y) on $layer"
+          }
+        }
+      }
+    }
+    if {$joint ne ""} {
+      dict set touched [$net getName] $net
+      puts "eco: [$net getName] routed again, its old wire has a joint inside $joint"
+    }
+  }
+
   foreach net [dict values $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -231,9 +297,7 @@ if {$setup < 0 || $hold < $hold_goal || [dict size $slow_leaves] || [llength $sh
 
   global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
 
-  # The router can stop on a pin of a net that the round left alone, whose old wires block the
-  # pin's access next to a new cell (DRT-1231). That net loses its wires too and the round is
-  # routed again, at most three times.
+  # A pin without an access point stops the router (DRT-1231). Its name is kept for the next session.
   set route_command [list detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1]
   if {[catch {tee -variable route_log $route_command} message]} {
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]

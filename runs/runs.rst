@@ -179,3 +179,12 @@ stage, and area is the standard-cell area. A dash means that the stage was not r
      - -
      - -
      - 12,067
+   * - eco-pin-access
+     - the commit that adds it, on the 1.0 inputs of the timing ECO stage
+     - timing ECO stage in one session: wires with a joint inside their own pin routed again (54 nets), 0 violations
+     - +28.0
+     - -
+     - +10.5
+     - -
+     - 0
+     - -
