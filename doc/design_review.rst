@@ -188,6 +188,142 @@ Findings from the first implementation
        responses, a core reset while they wait. ``ring``: back-to-back requests in a receive slot and in a
        pass, and a full queue whose fifth busy response is dropped.
 
+Release 1.2 review
+------------------
+
+The Release 1.2 section of the plan was reviewed before its changes were built, against the requirements and the
+rest of the plan, with concrete cases worked through: the multipliers at the extreme operands, the local gates
+against the regional gates at SS and FF, scan shift through local gates, hold on the re-stitched chains and the
+power method. The rows below are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The local gates had no place in the tree. Built as ordinary sinks of the regional tree, a gate's clock
+       pin lands at leaf arrival (about 278 ps at SS in adp), and its 192-flop bank one gate and one leaf level
+       later, at about 370 ps: over the 350 ps insertion limit and about 130 ps of skew against the earliest
+       adp pin.
+     - high
+     - The gate clock pins leave the regional nets before tree building, like the SRAM pins. Each bank's
+       subtree is built first, and each gate's clock pin is joined at the point of the regional tree whose
+       arrival is the target less the gate and subtree delay. No regional root is padded towards a local tree.
+     - Clock report with every local gate listed (clock-pin arrival, earliest and latest flop at SS and FF),
+       failing over 350 ps or 80 ps. Open until the clock stage carries the local gates.
+   * - T2
+     - The depth-first chain order rises at every subtree boundary (17.8 to 29.4 ps at the leg boundaries at FF
+       in 1.1), runs earliest to latest inside a leaf, and judges links by early arrivals alone, while hold
+       compares the launch clock at 0.95 with the capture clock at 1.05.
+     - medium
+     - Links are judged by their derated hold margin (launch early less capture late, with the hold time and
+       the 8 ps uncertainty). A leaf is entered at its latest flop and left at its earliest. Links that still
+       rise are padded by hold repair after routing at both corners.
+     - A per-link hold report on the clock-stage database before repair, ``make hold-buffers`` by class on the
+       final database, sign-off hold in both modes at SS and FF. Open.
+   * - T3
+     - The hold-buffer target does not add up: 1.1's classes other than scan inputs hold 929 + 325 + 500 =
+       1,754 buffers, against the 1,100 that 1,500 less 400 leaves, and the SRAM inputs had no mechanism.
+     - medium
+     - The macro clock pins are examined for their arrival against the launching flops, and moved earlier
+       within the skew limit where that removes padding. The 0.90 and 1.10 macro derates stay. If the target is
+       missed after three attempts it stays pending with its best figure.
+     - ``make hold-buffers`` by class, the clock report with the macro pins, sign-off setup on the macro paths.
+       Open.
+   * - T4
+     - The power target may not compare with the 1.1 figure: two figures of 1.1 are quoted (31.20 and 31.21
+       mW), macro leakage could be counted as standard-cell leakage, zero-delay activity leaves out glitches,
+       and the gate estimate alone reaches only 28.37 mW.
+     - medium
+     - 31.20 mW is 1.0's figure and 31.21 mW 1.1's. Both come from the same script, and ``make breakdown``
+       matches it on both databases. Standard-cell power is every non-macro cell's internal, switching and
+       leakage power, with macro leakage in the macro row. Glitches are left out in both releases alike. The
+       rest of the saving is to come from the multipliers and the hold buffers, and the figure is measured, not
+       estimated.
+     - ``make rxslot-power`` and ``make breakdown`` on the 1.2 database (runs: Baseline of release 1.1 for
+       1.1). Open until measured.
+   * - T5
+     - No test showed that the function is unchanged after the gating. An enable that misses one load condition
+       only shows where that condition is exercised (the ring response decisions, the LOOP_DELAY write, the lag
+       accumulators' start).
+     - medium
+     - Lockstep simulation: the 1.1 RTL and the 1.2 RTL run side by side under every run of the testbench, and
+       every output is compared in every cycle.
+     - ``make lockstep``. Open until it lands and passes.
+   * - T6
+     - The four-state reset simulation cannot show a gated bank whose enable lacks its reset term, because the
+       unknown gated clock acts as an edge before the reset.
+     - low
+     - A two-state test starts the controller from random register contents, sets the settings and counts,
+       applies a minimum-length core reset in a receive slot and in a transmit slot, and reads every register.
+     - Unit test ``controller``, random-start reset case. Open until it lands.
+   * - T7
+     - ``ser_invert`` behind a settings gate widens the reset window: a reset that asserts between the gate's
+       clock pin and the flops' edge is missed at edge 1, so ``ser_data`` would show the old polarity after
+       edge 2, where Interface gives 0x55.
+     - low
+     - The settings bank (CTRL, LOOP_DELAY, 23 bits, 0.029 mW estimated) is not gated.
+     - Interface, Resets; the register file is unchanged from 1.1.
+   * - T8
+     - The gating check's hold margin at FF was given as about 100 ps. The difference between a gate's clock
+       pin and its flops scales with insertion, so it is about 68 ps at FF.
+     - low
+     - The figure is corrected in the plan.
+     - Gate report with the local gates at SS and FF. Open until the clock stage carries the local gates.
+   * - T9
+     - The multiplier widths were not specified. With 18-bit partial products negated in place, every operand
+       at −32768 gives p_q = −2\ :sup:`31`. A 16-bit low part that drops its carry fails on random operands.
+     - low
+     - The unit section gives the widths: Booth rows of 18 bits with the sign bit inverted and a constant bias,
+       a 17-bit high part and a 20-bit low part, stage 3 modulo 2\ :sup:`33`.
+     - Unit test ``multiplier``: 13 extreme values in every combination, every value of each operand, 200,000
+       random sets; it fails on a changed bias, a dropped Booth term and a dropped sign row.
+   * - T10
+     - The squarer's output reaches exactly 2\ :sup:`31` at (−32768, −32768). Read as signed 33 bits it would
+       turn the error energy negative.
+     - low
+     - The output is unsigned and zero-extended (``dpd_energy_unit``).
+     - Unit test ``multiplier`` (square sum at −32768, −32768); unit test ``adaptation``.
+   * - T11
+     - The specification contradicted itself: the tables and adaptation unit sections and the plan's size
+       section still described the four-product multiplier, and the left-out banks claimed changes to units
+       that the section did not specify.
+     - low
+     - The unit sections describe the three-product form and the squarer; the size section and the left-out
+       banks are corrected.
+     - Reading.
+   * - T12
+     - The requirements say that gate enables come from the central controller as one-cycle registered paths
+       and that ordinary tree synthesis runs below the taps. The local gates take enables through up to four
+       levels of logic from local registers and need their own tree handling.
+     - low
+     - The rule of registered enables from the controller is read as the rule of the regional gates, which keep
+       it. The local gates are clock gating below the taps, and the tree below each tap, local gates included,
+       is built and balanced by the clock stage.
+     - Gate report: regional gates fail on any logic behind ENA, local gates are listed with their gating
+       checks.
+   * - T13
+     - The clock slew limit was stated for ``clk_ring`` only, while it applies to every clock-tree pin at each
+       corner and mode, the 51 gates and their subtrees included.
+     - low
+     - One limit of 60 ps for every clock pin, as sign-off checks at TT, and the flow's own 45 ps leaf target
+       at SS on the placement estimate.
+     - Sign-off clock slew; clock report. Open until the clock stage carries the local gates.
+   * - T14
+     - The chain order changes chain lengths, polarity and contents, and the CI check sees the chains only at
+       placement. Small figures were off: 6,012 against 6,010 hold buffers, and about 0.5 mW for the left-out
+       banks where the lag multipliers alone come to 0.48 mW.
+     - low
+     - The scan shift simulation runs on the final netlist in ``make signoff`` as before. The 6,010 buffers are
+       those named ``hold<N>``; with the two ``hold_eco_*`` cells of 1.0's timing ECO they are 6,012. The left-
+       out banks are restated.
+     - ``make scan-shift`` on the final netlist; Integration, Scan.
+
 Smaller points
 --------------
 

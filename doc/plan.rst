@@ -101,6 +101,11 @@ each hold one, and the two magnitude index units hold about 3,400 cells each. Th
 within the specification's ceiling of 96,000 cells. At one lane a pass takes 6,302 cycles
 (Adaptation, measured pass cycles), within the goal of 6,500 lane-cycles.
 
+Release 1.2 replaces the four-product multiplier (about 7,900 cells alone) with a three-product
+Booth form (about 5,100), puts a dedicated squarer in the energy unit and both index units, and
+drops the stored triple of the lag multipliers. With the clock gates below, the flat synthesis
+gives 63,729 cells against 76,242 for the same function (Release 1.2).
+
 Clocks and gating
 =================
 
@@ -929,17 +934,12 @@ net, both scaled by one less the duty, and charges 2 uW for each gate (the regio
      - three levels
      - under 0.1%
      - 0.020
-   * - settings
-     - ``pd_bypass``, ``adapt_enable``, ``ser_invert``, ``mu_shift_setting``, ``loop_delay_setting``
-     - 23
-     - ``register_write`` or reset
-     - four levels
-     - under 0.1%
-     - 0.029
 
-In all, 51 gates clock 2,432 flops, and the estimate is 2.8 mW at SS full load: 1.61 mW in the
-adaptation, 0.71 mW in the predistorter and tables, 0.29 mW in the capture and 0.23 mW in the
-controller. The enable multiplexers leave with them, so synthesis gives 2,753 cells and 260 um² less
+In all, 50 gates clock 2,409 flops, and the estimate is 2.8 mW at SS full load: 1.61 mW in the
+adaptation, 0.71 mW in the predistorter and tables, 0.29 mW in the capture and 0.20 mW in the
+controller. The settings (CTRL and LOOP_DELAY, 23 bits) stay ungated, because a gate ahead of
+``ser_invert`` would let an asynchronously asserted core reset miss its first edge and leave the
+old polarity on ``ser_data`` one edge longer than Interface allows (review finding T7). The enable multiplexers leave with them, so synthesis gives 2,753 cells and 260 um² less
 than without the gates (73,489 cells against 76,242). The table ports add six flops for
 ``read_done``. The receive-slot figure falls too, since the controller's banks run in every slot.
 
@@ -960,9 +960,8 @@ Banks left out
   address registers.
 - The lag multipliers (``dpd_lag_multiplier``, 2 x about 180 flops, busy only during the lag search),
   the energy unit's operand (32 bits, ``lane_enable``), the magnitude units of the lag search and
-  the pipelines of the magnitude index and the complex multipliers. They are changed in this release
-  for area, and are gated only after that change, from their own enables or from a pipeline-valid
-  enable. Together they are worth about 0.5 mW.
+  the pipelines of the magnitude index and the complex multipliers. The lag multipliers alone would
+  save about 0.48 mW, and these banks together somewhat more. They are not gated in this release.
 
 Scan and test_mode
 ~~~~~~~~~~~~~~~~~~
@@ -970,8 +969,8 @@ Scan and test_mode
 ``test_mode`` goes from its port into the predistorter, capture, adaptation and controller, and
 from there to every submodule that holds a gate. It drives the test enable (SE) of each local gate,
 as it does at the regional gates. In scan shift ``test_mode`` is high, so every local gate is open and
-every flop of a chain is clocked on each shift edge, whatever its functional enable. The chains are
-stitched by location as before and stay within ``clk_core``. In the shift mode's constraints the
+every flop of a chain is clocked on each shift edge, whatever its functional enable. The chains
+stay within ``clk_core`` (Scan order after the clock tree). In the shift mode's constraints the
 ``test_mode`` constant stops the clock at the local gates as it does at the regional ones, so the
 flow's shift sessions take it off for these gates as well. While ``test_mode`` is high the enables are
 not observed through the gates. Only the shift is tested, so nothing is lost against 1.1.
@@ -982,18 +981,21 @@ Gating check
 The ICG's setup and hold checks on ENA are timed against its own CLK pin. A local gate's CLK pin
 hangs from the regional tree above the leaves, and its bank's flops come one gate delay and one
 small tree later, at the same insertion as every other flop. An enable path starts at a leaf flop
-and ends at that earlier pin, so it loses this difference, about 100 ps, at setup and gains it at
-hold. With at most four levels of logic the setup slack at SS is expected above 400 ps, against
-more than 530 ps for the regional gates, and at FF the same difference gives the hold check about
-100 ps of margin before any logic is counted. The regional gates keep their rule of a register with
-no logic between. The gate report must list the local gates apart from the five regional ones, with
+and ends at that earlier pin, so it loses this difference, about 100 ps at SS, at setup and gains it
+at hold. With at most four levels of logic the setup slack at SS is expected above 400 ps, against
+more than 530 ps for the regional gates. The difference scales with insertion, so at FF it gives
+the hold check about 68 ps of margin before any logic is counted. The regional gates keep their rule
+of a register with no logic between: the requirement that gate enables come from the central
+controller as one-cycle registered paths is read as the rule of the regional gates, and the local
+gates are clock gating below the taps (review finding T12). The gate report must list the local gates apart from the five regional ones, with
 their setup and hold slacks at SS and FF, and fail when a start point behind ENA is not a register.
 
-Each local gate adds its delay to its branch, so the clock tree stage builds a tree below every
-local gate and balances it against the rest of its region. The 1.1 build reached 290.5 ps of
-insertion at SS against the 350 ps limit and 50.3 ps of skew against 80 ps. A bank of 16 to 256 flops
-needs one or two levels of leaf buffers, so we expect the gated branches to fit within the same
-insertion and skew, with the gate itself at about one buffer's delay.
+Each local gate adds its delay to its branch. Built as an ordinary sink of the regional tree, a
+gate's clock pin would land at leaf arrival and its flops one gate and one leaf level later, over
+the 350 ps limit (review finding T1). The clock stage therefore takes the gates' clock pins off the
+regional nets before the tree builder runs, as it does the SRAM pins, builds each bank's subtree
+first, and joins each gate's clock pin at the point of the regional tree whose arrival is the target
+less the gate and subtree delay. No regional root is padded towards a local tree.
 
 Reset and unknown values
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1008,8 +1010,9 @@ this with the platform's gate model, in which an unknown enable gives an unknown
 That simulation cannot show a bank whose enable lacks the reset term. Before the reset the enable
 is unknown, and the simulator takes the first unknown edge of the gated clock as a clock edge, which
 loads the reset values. With the reset term removed from the settings bank it still passed. The
-reset term is therefore a review item, and the four banks with a synchronous reset (pass results,
-swap count, abandon count and settings) carry it.
+reset term is therefore a review item, and the three gated banks with a synchronous reset (pass
+results, swap count and abandon count) carry it. A two-state test from random register contents
+covers it (review finding T6).
 
 
 Scan order after the clock tree

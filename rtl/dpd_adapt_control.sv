@@ -4,6 +4,7 @@ module dpd_adapt_control
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   input  logic        adapt_enable,
   input  logic        slot_strobe,
@@ -194,27 +195,41 @@ module dpd_adapt_control
   assign shadow_busy = refresh_req | refresh_ack | pass_req | pass_ack;
 
   // COUNTS AND PASS RESULT
-  always_ff @(posedge clk) begin
+  // The gates open for the reset too, since these registers reset synchronously.
+  logic clk_pass;
+  logic clk_swap;
+
+  dpd_clock_gate u_gate_pass (
+    .clk         (clk),
+    .enable      (!rst_n || pass_finish),
+    .test_enable (test_mode),
+    .gclk        (clk_pass)
+  );
+
+  dpd_clock_gate u_gate_swap (
+    .clk         (clk),
+    .enable      (!rst_n || swap_finish),
+    .test_enable (test_mode),
+    .gclk        (clk_swap)
+  );
+
+  always_ff @(posedge clk_pass) begin
     if (!rst_n) begin
       pass_count <= '0;
-      swap_count <= '0;
+      last_lag <= '0;
+      last_error <= '0;
     end else begin
-      if (pass_finish) begin
-        pass_count <= pass_count + 1'b1;
-      end
-      if (swap_finish) begin
-        swap_count <= swap_count + 1'b1;
-      end
+      pass_count <= pass_count + 1'b1;
+      last_lag <= pass_lag;
+      last_error <= pass_error;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_swap) begin
     if (!rst_n) begin
-      last_lag <= '0;
-      last_error <= '0;
-    end else if (pass_finish) begin
-      last_lag <= pass_lag;
-      last_error <= pass_error;
+      swap_count <= '0;
+    end else begin
+      swap_count <= swap_count + 1'b1;
     end
   end
 

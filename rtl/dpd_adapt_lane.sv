@@ -6,6 +6,7 @@ module dpd_adapt_lane
   parameter int LANES = ADAPT_LANES
 ) (
   input  logic               clk,
+  input  logic               test_mode,
   input  logic               enable,
   input  logic               lag_mode,
   input  logic [2:0]         slot,              // cycle within the sample window
@@ -48,11 +49,18 @@ module dpd_adapt_lane
   logic [31:0] operand_a;
   logic [31:0] operand_b;
 
-  always_ff @(posedge clk) begin
-    if (enable) begin
-      operand_a <= select_a;
-      operand_b <= select_b;
-    end
+  logic clk_operand;
+
+  dpd_clock_gate u_gate_operand (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (test_mode),
+    .gclk        (clk_operand)
+  );
+
+  always_ff @(posedge clk_operand) begin
+    operand_a <= select_a;
+    operand_b <= select_b;
   end
 
   // MULTIPLIER

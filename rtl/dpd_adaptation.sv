@@ -6,6 +6,7 @@ module dpd_adaptation
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       test_mode,
   input  logic [1:0]                 sample_phase,
   input  logic                       table_role,
   input  logic [3:0]                 mu_shift,
@@ -149,6 +150,7 @@ module dpd_adaptation
   ) u_lag_search (
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_mode  (test_mode),
     .start      (pass_start),
     .read_next  (search_read),
     .read_word  (search_word),
@@ -219,12 +221,19 @@ module dpd_adaptation
   logic [31:0] y_history [Y_DEPTH];             // y(j - k), {I, Q}
   logic [FRONT_DEPTH-1:0] front_valid;
 
-  always_ff @(posedge clk) begin
-    if (phase_hit[phase_of(OFFSET_Y)]) begin
-      y_history[0] <= fb_half[3] ? fb_adp_rdata[63:32] : fb_adp_rdata[31:0];
-      for (int k = 1; k < Y_DEPTH; k++) begin
-        y_history[k] <= y_history[k - 1];
-      end
+  logic clk_feedback_history;
+
+  dpd_clock_gate u_gate_feedback_history (
+    .clk         (clk),
+    .enable      (phase_hit[phase_of(OFFSET_Y)]),
+    .test_enable (test_mode),
+    .gclk        (clk_feedback_history)
+  );
+
+  always_ff @(posedge clk_feedback_history) begin
+    y_history[0] <= fb_half[3] ? fb_adp_rdata[63:32] : fb_adp_rdata[31:0];
+    for (int k = 1; k < Y_DEPTH; k++) begin
+      y_history[k] <= y_history[k - 1];
     end
   end
 
@@ -247,12 +256,19 @@ module dpd_adaptation
     .index (index)
   );
 
-  always_ff @(posedge clk) begin
-    if (phase_hit[phase_of(OFFSET_INDEX)]) begin
-      index_history[0] <= index;
-      for (int k = 1; k < INDEX_DEPTH; k++) begin
-        index_history[k] <= index_history[k - 1];
-      end
+  logic clk_index_history;
+
+  dpd_clock_gate u_gate_index_history (
+    .clk         (clk),
+    .enable      (phase_hit[phase_of(OFFSET_INDEX)]),
+    .test_enable (test_mode),
+    .gclk        (clk_index_history)
+  );
+
+  always_ff @(posedge clk_index_history) begin
+    index_history[0] <= index;
+    for (int k = 1; k < INDEX_DEPTH; k++) begin
+      index_history[k] <= index_history[k - 1];
     end
   end
 
@@ -338,19 +354,50 @@ module dpd_adaptation
     end
   end
 
-  always_ff @(posedge clk) begin
+  for (genvar m = 0; m < 3; m++) begin : g_early
+    logic        clk_early;
+    logic [31:0] early;
+
+    dpd_clock_gate u_gate_early (
+      .clk         (clk),
+      .enable      (phase_hit[phase_of(OFFSET_EARLY)] && active_flight[m][2]),
+      .test_enable (test_mode),
+      .gclk        (clk_early)
+    );
+
+    always_ff @(posedge clk_early) begin
+      early <= active_rdata[m];
+    end
+
+    assign active_early[m] = early;
+  end
+
+  logic clk_gain;
+
+  dpd_clock_gate u_gate_gain (
+    .clk         (clk),
+    .enable      (phase_hit[phase_of(OFFSET_GAIN)]),
+    .test_enable (test_mode),
+    .gclk        (clk_gain)
+  );
+
+  always_ff @(posedge clk_gain) begin
     for (int m = 0; m < 3; m++) begin
-      if (phase_hit[phase_of(OFFSET_EARLY)] && active_flight[m][2]) begin
-        active_early[m] <= active_rdata[m];
-      end
-      if (phase_hit[phase_of(OFFSET_GAIN)]) begin
-        gain[m] <= active_flight[m][2] ? active_rdata[m] : active_early[m];
-      end
+      gain[m] <= active_flight[m][2] ? active_rdata[m] : active_early[m];
     end
   end
 
   // REFRESH COUNTERS
-  always_ff @(posedge clk) begin
+  logic clk_refresh;
+
+  dpd_clock_gate u_gate_refresh (
+    .clk         (clk),
+    .enable      (refresh_start || refresh_run),
+    .test_enable (test_mode),
+    .gclk        (clk_refresh)
+  );
+
+  always_ff @(posedge clk_refresh) begin
     for (int m = 0; m < 3; m++) begin
       if (refresh_start) begin
         refresh_read_count[m] <= '0;
@@ -404,6 +451,7 @@ module dpd_adaptation
         .LANES (LANES)
       ) u_lane (
         .clk          (clk),
+        .test_mode    (test_mode),
         .enable       (lane_enable),
         .lag_mode     (lane_lag),
         .slot         (lane_slot),
@@ -431,13 +479,25 @@ module dpd_adaptation
   logic signed [15:0] estimate_q;
   logic [31:0]        z_sample;
 
-  always_ff @(posedge clk) begin
-    for (int m = 0; m < 2; m++) begin
-      if (phase_hit[phase_of(OFFSET_FORWARD + forward_cycle(m) + PRODUCT)]) begin
-        held_i[m] <= lane_p_i[33*(m % LANES) +: 33];
-        held_q[m] <= lane_p_q[33*(m % LANES) +: 33];
-      end
+  for (genvar m = 0; m < 2; m++) begin : g_held
+    logic               clk_held;
+    logic signed [32:0] product_i;
+    logic signed [32:0] product_q;
+
+    dpd_clock_gate u_gate_held (
+      .clk         (clk),
+      .enable      (phase_hit[phase_of(OFFSET_FORWARD + forward_cycle(m) + PRODUCT)]),
+      .test_enable (test_mode),
+      .gclk        (clk_held)
+    );
+
+    always_ff @(posedge clk_held) begin
+      product_i <= lane_p_i[33*(m % LANES) +: 33];
+      product_q <= lane_p_q[33*(m % LANES) +: 33];
     end
+
+    assign held_i[m] = product_i;
+    assign held_q[m] = product_q;
   end
 
   always_comb begin
@@ -452,11 +512,18 @@ module dpd_adaptation
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (phase_hit[phase_of(OFFSET_SUM)]) begin
-      sum_i <= 35'(forward_i[0]) + 35'(forward_i[1]) + 35'(forward_i[2]) + 35'sd8192;
-      sum_q <= 35'(forward_q[0]) + 35'(forward_q[1]) + 35'(forward_q[2]) + 35'sd8192;
-    end
+  logic clk_sum;
+
+  dpd_clock_gate u_gate_sum (
+    .clk         (clk),
+    .enable      (phase_hit[phase_of(OFFSET_SUM)]),
+    .test_enable (test_mode),
+    .gclk        (clk_sum)
+  );
+
+  always_ff @(posedge clk_sum) begin
+    sum_i <= 35'(forward_i[0]) + 35'(forward_i[1]) + 35'(forward_i[2]) + 35'sd8192;
+    sum_q <= 35'(forward_q[0]) + 35'(forward_q[1]) + 35'(forward_q[2]) + 35'sd8192;
   end
 
   function automatic logic [15:0] saturate(input logic signed [20:0] value);
@@ -468,24 +535,43 @@ module dpd_adaptation
     return value[15:0];
   endfunction
 
-  always_ff @(posedge clk) begin
-    if (phase_hit[phase_of(OFFSET_ESTIMATE)]) begin
-      estimate_i <= saturate(sum_i[34:14]);
-      estimate_q <= saturate(sum_q[34:14]);
-    end
+  logic clk_estimate;
+  logic clk_reference;
+  logic clk_error;
+
+  dpd_clock_gate u_gate_estimate (
+    .clk         (clk),
+    .enable      (phase_hit[phase_of(OFFSET_ESTIMATE)]),
+    .test_enable (test_mode),
+    .gclk        (clk_estimate)
+  );
+
+  always_ff @(posedge clk_estimate) begin
+    estimate_i <= saturate(sum_i[34:14]);
+    estimate_q <= saturate(sum_q[34:14]);
   end
 
-  always_ff @(posedge clk) begin
-    if (pass_run && ref_valid[3]) begin
-      z_sample <= ref_half[3] ? ref_adp_rdata[63:32] : ref_adp_rdata[31:0];
-    end
+  dpd_clock_gate u_gate_reference (
+    .clk         (clk),
+    .enable      (pass_run && ref_valid[3]),
+    .test_enable (test_mode),
+    .gclk        (clk_reference)
+  );
+
+  always_ff @(posedge clk_reference) begin
+    z_sample <= ref_half[3] ? ref_adp_rdata[63:32] : ref_adp_rdata[31:0];
   end
 
-  always_ff @(posedge clk) begin
-    if (phase_hit[phase_of(OFFSET_ERROR)]) begin
-      error[31:16] <= saturate(21'($signed(z_sample[31:16])) - 21'(estimate_i));
-      error[15:0] <= saturate(21'($signed(z_sample[15:0])) - 21'(estimate_q));
-    end
+  dpd_clock_gate u_gate_error (
+    .clk         (clk),
+    .enable      (phase_hit[phase_of(OFFSET_ERROR)]),
+    .test_enable (test_mode),
+    .gclk        (clk_error)
+  );
+
+  always_ff @(posedge clk_error) begin
+    error[31:16] <= saturate(21'($signed(z_sample[31:16])) - 21'(estimate_i));
+    error[15:0] <= saturate(21'($signed(z_sample[15:0])) - 21'(estimate_q));
   end
 
   // ERROR ENERGY
@@ -542,6 +628,7 @@ module dpd_adaptation
         .FORWARD (FORWARD)
       ) u_rmw (
         .clk          (clk),
+        .test_mode    (test_mode),
         .mu_shift     (mu_shift),
         .product_i    (lane_p_i[33*LANE +: 33]),
         .product_q    (lane_p_q[33*LANE +: 33]),

@@ -4,6 +4,7 @@ module dpd_capture
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    test_mode,
   input  logic                    clk_obs,
   input  logic                    obs_rst_n,
 
@@ -43,6 +44,7 @@ module dpd_capture
   dpd_ref_capture u_ref_capture (
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_mode  (test_mode),
     .z_valid    (z_valid),
     .z_i        (z_i),
     .z_q        (z_q),
@@ -82,6 +84,7 @@ module dpd_capture
   dpd_capture_ring u_capture_ring (
     .clk            (clk),
     .rst_n          (rst_n),
+    .test_mode      (test_mode),
     .ring_cap_req   (ring_cap_req),
     .ring_cap_sel   (ring_cap_sel),
     .ring_cap_addr  (ring_cap_addr),
@@ -105,6 +108,7 @@ module dpd_capture
   dpd_capture_port u_ref_port (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_mode    (test_mode),
     .write_req    (ref_write_req),
     .write_addr   (ref_write_addr),
     .adp_req      (adp_ref_req),
@@ -141,6 +145,7 @@ module dpd_capture
   dpd_capture_port u_fb_port (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_mode    (test_mode),
     .write_req    (1'b0),
     .write_addr   ('0),
     .adp_req      (adp_fb_req),

@@ -4,6 +4,7 @@ module dpd_capture_port
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     test_mode,
 
   input  logic                     write_req,
   input  logic [CAP_AW-1:0]        write_addr,
@@ -81,10 +82,17 @@ module dpd_capture_port
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_done) begin
-      rdata <= macro_rdata[done_macro*64 +: 64];
-    end
+  logic clk_read;
+
+  dpd_clock_gate u_gate_read (
+    .clk         (clk),
+    .enable      (read_done),
+    .test_enable (test_mode),
+    .gclk        (clk_read)
+  );
+
+  always_ff @(posedge clk_read) begin
+    rdata <= macro_rdata[done_macro*64 +: 64];
   end
 
   // CHECKS

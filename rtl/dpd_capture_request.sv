@@ -4,6 +4,7 @@ module dpd_capture_request
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    test_mode,
 
   input  logic                    capture_wanted,
   input  logic                    transmit,
@@ -152,10 +153,19 @@ module dpd_capture_request
   end
 
   // ABANDON COUNT
-  always_ff @(posedge clk) begin
+  logic clk_abandon;
+
+  dpd_clock_gate u_gate_abandon (
+    .clk         (clk),
+    .enable      (!rst_n || capture_abandon),
+    .test_enable (test_mode),
+    .gclk        (clk_abandon)
+  );
+
+  always_ff @(posedge clk_abandon) begin
     if (!rst_n) begin
       abandon_count <= '0;
-    end else if (capture_abandon) begin
+    end else begin
       abandon_count <= abandon_count + 1'b1;
     end
   end

@@ -4,6 +4,7 @@ module dpd_capture_ring
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              test_mode,
 
   input  logic              ring_cap_req,
   input  logic              ring_cap_sel,       // 0 reference, 1 feedback
@@ -56,10 +57,17 @@ module dpd_capture_ring
 
   assign word = ring_cap_sel ? fb_rdata : ref_rdata;
 
-  always_ff @(posedge clk) begin
-    if (data_ready) begin
-      ring_cap_rdata <= ring_cap_addr[0] ? word[63:32] : word[31:0];
-    end
+  logic clk_read;
+
+  dpd_clock_gate u_gate_read (
+    .clk         (clk),
+    .enable      (data_ready),
+    .test_enable (test_mode),
+    .gclk        (clk_read)
+  );
+
+  always_ff @(posedge clk_read) begin
+    ring_cap_rdata <= ring_cap_addr[0] ? word[63:32] : word[31:0];
   end
 
 endmodule

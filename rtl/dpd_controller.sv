@@ -4,6 +4,7 @@ module dpd_controller
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    test_mode,
 
   input  logic                    bb_slot,
   input  logic                    bb_slot_tx,
@@ -111,6 +112,7 @@ module dpd_controller
   dpd_adapt_control u_adapt_control (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_mode        (test_mode),
     .adapt_enable     (adapt_enable),
     .slot_strobe      (slot_strobe),
     .table_claim      (table_claim),
@@ -142,6 +144,7 @@ module dpd_controller
   dpd_capture_request u_capture_request (
     .clk                (clk),
     .rst_n              (rst_n),
+    .test_mode          (test_mode),
     .capture_wanted     (capture_wanted),
     .transmit           (transmit),
     .window             (window),
@@ -191,6 +194,7 @@ module dpd_controller
   dpd_ring_core_port u_ring_core_port (
     .clk            (clk),
     .rst_n          (rst_n),
+    .test_mode      (test_mode),
     .rc_req         (rc_req),
     .rc_we          (rc_we),
     .rc_addr        (rc_addr),

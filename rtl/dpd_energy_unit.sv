@@ -1,4 +1,4 @@
-// Sum of squares |a|^2 on a complex multiplier, with the pass error accumulator.
+// Sum of squares |a|^2 with the pass error accumulator.
 module dpd_energy_unit (
   input  logic        clk,
   input  logic        enable,
@@ -20,22 +20,18 @@ module dpd_energy_unit (
     end
   end
 
-  // MULTIPLIER
-  // a * (a.q + j a.i) has the imaginary part a.i^2 + a.q^2; the real part is zero and unused.
-  logic signed [32:0] unused_real;
-  logic signed [32:0] imaginary;
+  // SQUARES
+  // The squares take CMUL_LATENCY cycles, like a lane's product, so the adaptation times both alike.
+  logic [31:0] squares;
 
-  dpd_cmul u_cmul (
+  dpd_square_sum u_square_sum (
     .clk (clk),
-    .a_i (operand[31:16]),
-    .a_q (operand[15:0]),
-    .b_i (operand[15:0]),
-    .b_q (operand[31:16]),
-    .p_i (unused_real),
-    .p_q (imaginary)
+    .a   (operand[31:16]),
+    .b   (operand[15:0]),
+    .sum (squares)
   );
 
-  assign square_sum = imaginary;
+  assign square_sum = {1'b0, squares};
 
   // ERROR ENERGY
   // Each term is at most 2^15 and 1020 terms stay below 2^25, so the 32-bit clamp is never reached.
@@ -43,7 +39,7 @@ module dpd_energy_unit (
     if (clear) begin
       error_energy <= '0;
     end else if (accumulate) begin
-      error_energy <= error_energy + 25'(imaginary[31:16]);
+      error_energy <= error_energy + 25'(squares[31:16]);
     end
   end
 

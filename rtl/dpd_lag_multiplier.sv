@@ -10,11 +10,9 @@ module dpd_lag_multiplier (
 );
 
   logic [3:0]  count;                           // digits left
-  logic [45:0] triple;                          // 3 x multiplicand
   logic [21:0] digits;
   logic [43:0] high;
   logic [21:0] low;
-  logic [45:0] addend;
   logic [45:0] sum;
 
   // CONTROL
@@ -29,23 +27,15 @@ module dpd_lag_multiplier (
   end
 
   // DIGIT MULTIPLE
-  always_comb begin
-    case (digits[1:0])
-      2'd0: addend = '0;
-      2'd1: addend = {2'b00, multiplicand_q};
-      2'd2: addend = {1'b0, multiplicand_q, 1'b0};
-      default: addend = triple;
-    endcase
-  end
-
-  assign sum = {2'b00, high} + addend;
+  // The multiplicand and its double enter one three-input sum under the two digit bits, so a
+  // digit of 3 needs no stored triple.
+  assign sum = {2'b00, high} + ({2'b00, multiplicand_q} & {46{digits[0]}}) + ({1'b0, multiplicand_q, 1'b0} & {46{digits[1]}});
 
   // SHIFT AND ADD
   // The running high part stays below the multiplicand, so 44 bits hold it.
   always_ff @(posedge clk) begin
     if (start) begin
       multiplicand_q <= multiplicand;
-      triple <= {2'b00, multiplicand} + {1'b0, multiplicand, 1'b0};
       digits <= multiplier;
       high <= '0;
       low <= '0;

@@ -7,6 +7,7 @@ module dpd_lag_search
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    test_mode,
   input  logic                    start,
 
   output logic                    read_next,
@@ -234,9 +235,18 @@ module dpd_lag_search
   logic [21:0] energy [3];                      // E(-1), E(0), E(+1)
   logic [16:0] pair_energy;
 
+  logic clk_accumulate;
+
   assign pair_energy = energy_p_q[16:0];
 
-  always_ff @(posedge clk) begin
+  dpd_clock_gate u_gate_accumulate (
+    .clk         (clk),
+    .enable      (start || |sum_enables),
+    .test_enable (test_mode),
+    .gclk        (clk_accumulate)
+  );
+
+  always_ff @(posedge clk_accumulate) begin
     if (start) begin
       for (int i = 0; i < 3; i++) begin
         correlation[i] <= '0;

@@ -21,40 +21,21 @@ module dpd_mag_index (
     end
   endfunction
 
-  // STAGE 1 SQUARES BY BYTE
-  logic signed [23:0] i_high;
-  logic signed [24:0] i_low;
-  logic signed [23:0] q_high;
-  logic signed [24:0] q_low;
-
-  always_ff @(posedge clk) begin
-    i_high <= s_i * $signed(s_i[15:8]);
-    i_low <= s_i * $signed({1'b0, s_i[7:0]});
-    q_high <= s_q * $signed(s_q[15:8]);
-    q_low <= s_q * $signed({1'b0, s_q[7:0]});
-  end
-
-  // STAGE 2 BYTE SUMS
-  logic signed [24:0] high_sum;
-  logic signed [25:0] low_sum;
-
-  always_ff @(posedge clk) begin
-    high_sum <= 25'(i_high) + 25'(q_high);
-    low_sum <= 26'(i_low) + 26'(q_low);
-  end
-
-  // STAGE 3 ENERGY
-  logic signed [32:0] energy;
-  logic [15:0]        radicand;
-  logic               saturate_3;
-
+  // STAGES 1 TO 3 ENERGY
   // The energy never exceeds 2^31, so bits 31:30 set means the root reaches 256.
-  assign energy = 33'(high_sum) * 33'sd256 + 33'(low_sum);
+  logic [31:0] energy;
+  logic [15:0] radicand;
+  logic        saturate_3;
 
-  always_ff @(posedge clk) begin
-    radicand <= energy[29:14];
-    saturate_3 <= energy[31] | energy[30];
-  end
+  dpd_square_sum u_energy (
+    .clk (clk),
+    .a   (s_i),
+    .b   (s_q),
+    .sum (energy)
+  );
+
+  assign radicand = energy[29:14];
+  assign saturate_3 = energy[31] | energy[30];
 
   // STAGES 4 TO 6 ROOT, DIGITS 7 TO 5, 4 TO 2, 1 AND 0
   logic [17:0] digit_7;

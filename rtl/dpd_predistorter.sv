@@ -4,6 +4,7 @@ module dpd_predistorter
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       test_mode,
   input  logic                       pd_active,
   input  logic [1:0]                 sample_phase,
   input  logic                       x_valid,
@@ -56,13 +57,19 @@ module dpd_predistorter
 
   // SAMPLE HISTORY
   logic [31:0] history [6];
+  logic        clk_history;
 
-  always_ff @(posedge clk) begin
-    if (x_valid) begin
-      history[0] <= {x_i, x_q};
-      for (int k = 1; k < 6; k++) begin
-        history[k] <= history[k-1];
-      end
+  dpd_clock_gate u_gate_history (
+    .clk         (clk),
+    .enable      (x_valid),
+    .test_enable (test_mode),
+    .gclk        (clk_history)
+  );
+
+  always_ff @(posedge clk_history) begin
+    history[0] <= {x_i, x_q};
+    for (int k = 1; k < 6; k++) begin
+      history[k] <= history[k-1];
     end
   end
 
@@ -71,6 +78,7 @@ module dpd_predistorter
   logic [7:0] index_0;                  // idx(x(n)), idx(x(n-1)), idx(x(n-2)) in the request cycles
   logic [7:0] index_1;
   logic [7:0] index_2;
+  logic       clk_index;
 
   dpd_mag_index u_index (
     .clk   (clk),
@@ -79,12 +87,17 @@ module dpd_predistorter
     .index (index)
   );
 
-  always_ff @(posedge clk) begin
-    if (phase_2) begin
-      index_0 <= index;
-      index_1 <= index_0;
-      index_2 <= index_1;
-    end
+  dpd_clock_gate u_gate_index (
+    .clk         (clk),
+    .enable      (phase_2),
+    .test_enable (test_mode),
+    .gclk        (clk_index)
+  );
+
+  always_ff @(posedge clk_index) begin
+    index_0 <= index;
+    index_1 <= index_0;
+    index_2 <= index_1;
   end
 
   // READ ENABLE AND ROLE OF EACH SAMPLE
@@ -144,6 +157,7 @@ module dpd_predistorter
   dpd_table_ring u_ring (
     .clk            (clk),
     .rst_n          (rst_n),
+    .test_mode      (test_mode),
     .table_role     (table_role),
     .ring_tbl_req   (ring_tbl_req),
     .ring_tbl_we    (ring_tbl_we),
@@ -173,6 +187,7 @@ module dpd_predistorter
     ) u_port (
       .clk          (clk),
       .rst_n        (rst_n),
+      .test_mode    (test_mode),
       .sample_phase (sample_phase),
       .table_role   (table_role),
       .pd_read      (pd_read),
@@ -296,11 +311,18 @@ module dpd_predistorter
     end
   endfunction
 
-  always_ff @(posedge clk) begin
-    if (phase_2) begin
-      z_i <= saturate(sum_i);
-      z_q <= saturate(sum_q);
-    end
+  logic clk_output;
+
+  dpd_clock_gate u_gate_output (
+    .clk         (clk),
+    .enable      (phase_2),
+    .test_enable (test_mode),
+    .gclk        (clk_output)
+  );
+
+  always_ff @(posedge clk_output) begin
+    z_i <= saturate(sum_i);
+    z_q <= saturate(sum_q);
   end
 
   always_ff @(posedge clk) begin

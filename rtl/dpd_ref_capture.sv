@@ -4,6 +4,7 @@ module dpd_ref_capture
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              test_mode,
 
   input  logic              z_valid,
   input  logic [15:0]       z_i,
@@ -49,14 +50,29 @@ module dpd_ref_capture
   // before the next z_valid, four cycles later, so they drive the macro data pins directly.
   logic [31:0] even_sample;
   logic [31:0] odd_sample;
+  logic        clk_even;
+  logic        clk_odd;
 
-  always_ff @(posedge clk) begin
-    if (take && !count[0]) begin
-      even_sample <= {z_i, z_q};
-    end
-    if (take && count[0]) begin
-      odd_sample <= {z_i, z_q};
-    end
+  dpd_clock_gate u_gate_even (
+    .clk         (clk),
+    .enable      (take && !count[0]),
+    .test_enable (test_mode),
+    .gclk        (clk_even)
+  );
+
+  dpd_clock_gate u_gate_odd (
+    .clk         (clk),
+    .enable      (take && count[0]),
+    .test_enable (test_mode),
+    .gclk        (clk_odd)
+  );
+
+  always_ff @(posedge clk_even) begin
+    even_sample <= {z_i, z_q};
+  end
+
+  always_ff @(posedge clk_odd) begin
+    odd_sample <= {z_i, z_q};
   end
 
   assign write_data = {odd_sample, even_sample};
@@ -70,10 +86,8 @@ module dpd_ref_capture
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take && count[0]) begin
-      write_addr <= count[9:1];
-    end
+  always_ff @(posedge clk_odd) begin
+    write_addr <= count[9:1];
   end
 
 endmodule

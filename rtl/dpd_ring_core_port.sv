@@ -4,6 +4,7 @@ module dpd_ring_core_port
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   input  logic        rc_req,               // clk_ring
   input  logic        rc_we,                // held while rc_req is high
@@ -74,12 +75,19 @@ module dpd_ring_core_port
 
   assign access_take = (state == PORT_IDLE) & request_sync & armed;
 
-  always_ff @(posedge clk) begin
-    if (access_take) begin
-      access_we <= rc_we;
-      access_addr <= rc_addr;
-      access_wdata <= rc_wdata;
-    end
+  logic clk_access;
+
+  dpd_clock_gate u_gate_access (
+    .clk         (clk),
+    .enable      (access_take),
+    .test_enable (test_mode),
+    .gclk        (clk_access)
+  );
+
+  always_ff @(posedge clk_access) begin
+    access_we <= rc_we;
+    access_addr <= rc_addr;
+    access_wdata <= rc_wdata;
   end
 
   // DECODE
@@ -188,7 +196,21 @@ module dpd_ring_core_port
 
   // RESPONSE
   // Status and data have no reset, so a response keeps its value through a core reset.
-  always_ff @(posedge clk) begin
+  logic table_done;
+  logic capture_done;
+  logic clk_response;
+
+  assign table_done = (state == PORT_TABLE) && ring_tbl_req && ring_tbl_ack;
+  assign capture_done = (state == PORT_CAPTURE) && ring_cap_req && ring_cap_ack;
+
+  dpd_clock_gate u_gate_response (
+    .clk         (clk),
+    .enable      (state == PORT_DECODE || table_done || capture_done),
+    .test_enable (test_mode),
+    .gclk        (clk_response)
+  );
+
+  always_ff @(posedge clk_response) begin
     if (state == PORT_DECODE) begin
       if (decode_error) begin
         cr_status <= STATUS_ERROR;
@@ -198,9 +220,9 @@ module dpd_ring_core_port
         cr_status <= STATUS_OK;
       end
       cr_rdata <= register_rdata;
-    end else if ((state == PORT_TABLE) && ring_tbl_req && ring_tbl_ack) begin
+    end else if (table_done) begin
       cr_rdata <= ring_tbl_rdata;
-    end else if ((state == PORT_CAPTURE) && ring_cap_req && ring_cap_ack) begin
+    end else begin
       cr_rdata <= ring_cap_rdata;
     end
   end

@@ -3,6 +3,7 @@ module dpd_shadow_rmw #(
   parameter int FORWARD = 2                     // earlier updates still in flight at the read, 0 to 2
 ) (
   input  logic               clk,
+  input  logic               test_mode,
   input  logic [3:0]         mu_shift,
   input  logic signed [32:0] product_i,         // Re((a.q + j a.i) * e) = -Im(conj(a) * e)
   input  logic signed [32:0] product_q,         // Im((a.q + j a.i) * e) = Re(conj(a) * e)
@@ -24,11 +25,18 @@ module dpd_shadow_rmw #(
 
   assign rounding = 34'd1 << (5'd15 + 5'(mu_shift));
 
-  always_ff @(posedge clk) begin
-    if (round_load) begin
-      rounded_i <= 34'(product_q) + $signed(rounding);
-      rounded_q <= $signed(rounding) - 34'(product_i);
-    end
+  logic clk_round;
+
+  dpd_clock_gate u_gate_round (
+    .clk         (clk),
+    .enable      (round_load),
+    .test_enable (test_mode),
+    .gclk        (clk_round)
+  );
+
+  always_ff @(posedge clk_round) begin
+    rounded_i <= 34'(product_q) + $signed(rounding);
+    rounded_q <= $signed(rounding) - 34'(product_i);
   end
 
   // SHIFT
@@ -46,13 +54,20 @@ module dpd_shadow_rmw #(
   assign shifted_i = coarse_i >>> mu_shift;
   assign shifted_q = coarse_q >>> mu_shift;
 
-  always_ff @(posedge clk) begin
-    if (shift_load) begin
-      delta_i <= shifted_i[16:0];
-      delta_q <= shifted_q[16:0];
-      entry <= shadow_rdata;
-      match_q <= match;
-    end
+  logic clk_shift;
+
+  dpd_clock_gate u_gate_shift (
+    .clk         (clk),
+    .enable      (shift_load),
+    .test_enable (test_mode),
+    .gclk        (clk_shift)
+  );
+
+  always_ff @(posedge clk_shift) begin
+    delta_i <= shifted_i[16:0];
+    delta_q <= shifted_q[16:0];
+    entry <= shadow_rdata;
+    match_q <= match;
   end
 
   // FORWARD
@@ -62,10 +77,17 @@ module dpd_shadow_rmw #(
 
   generate
     if (FORWARD >= 2) begin : g_older
-      always_ff @(posedge clk) begin
-        if (update_load) begin
-          older <= wdata;
-        end
+      logic clk_older;
+
+      dpd_clock_gate u_gate_older (
+        .clk         (clk),
+        .enable      (update_load),
+        .test_enable (test_mode),
+        .gclk        (clk_older)
+      );
+
+      always_ff @(posedge clk_older) begin
+        older <= wdata;
       end
     end else begin : g_no_older
       assign older = entry;
@@ -108,10 +130,19 @@ module dpd_shadow_rmw #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic clk_write;
+
+  dpd_clock_gate u_gate_write (
+    .clk         (clk),
+    .enable      (refresh_load || update_load),
+    .test_enable (test_mode),
+    .gclk        (clk_write)
+  );
+
+  always_ff @(posedge clk_write) begin
     if (refresh_load) begin
       wdata <= refresh_data;
-    end else if (update_load) begin
+    end else begin
       wdata <= {new_i, new_q};
     end
   end

@@ -7,6 +7,7 @@ module dpd_table_port
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic [1:0]  sample_phase,
   input  logic        table_role,
 
@@ -86,8 +87,21 @@ module dpd_table_port
     end
   end
 
+  // The macro reads its data pins only in a write cycle, so the data register loads only then.
+  logic clk_write;
+
+  dpd_clock_gate u_gate_write (
+    .clk         (clk),
+    .enable      (write),
+    .test_enable (test_mode),
+    .gclk        (clk_write)
+  );
+
   always_ff @(posedge clk) begin
     addr_q <= address;
+  end
+
+  always_ff @(posedge clk_write) begin
     wdata_q <= wdata;
   end
 
@@ -102,7 +116,26 @@ module dpd_table_port
   );
 
   // OUTPUT REGISTER
+  // The macro output changes only on the edge of a read, so the register loads on the edge after.
+  logic read_done;
+  logic clk_read;
+
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_done <= 1'b0;
+    end else begin
+      read_done <= ce_q && !we_q;
+    end
+  end
+
+  dpd_clock_gate u_gate_read (
+    .clk         (clk),
+    .enable      (read_done),
+    .test_enable (test_mode),
+    .gclk        (clk_read)
+  );
+
+  always_ff @(posedge clk_read) begin
     rdata <= rd_out;
   end
 

@@ -4,6 +4,7 @@ module dpd_table_ring
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              test_mode,
   input  logic              table_role,
 
   input  logic              ring_tbl_req,
@@ -94,10 +95,17 @@ module dpd_table_ring
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == RING_READ && read_count == 2'd2) begin
-      ring_tbl_rdata <= served_word;
-    end
+  logic clk_read;
+
+  dpd_clock_gate u_gate_read (
+    .clk         (clk),
+    .enable      (state == RING_READ && read_count == 2'd2),
+    .test_enable (test_mode),
+    .gclk        (clk_read)
+  );
+
+  always_ff @(posedge clk_read) begin
+    ring_tbl_rdata <= served_word;
   end
 
   // ASSERTIONS

@@ -155,6 +155,7 @@ module dpd_tx
   dpd_controller u_controller (
     .clk             (clk_ctl),
     .rst_n           (core_rst_n),
+    .test_mode       (test_mode),
     .bb_slot         (bb_slot),
     .bb_slot_tx      (bb_slot_tx),
     .gate_en_tbl     (gate_en_tbl),
@@ -224,6 +225,7 @@ module dpd_tx
   dpd_predistorter u_predistorter (
     .clk             (clk_tbl),
     .rst_n           (core_rst_n),
+    .test_mode       (test_mode),
     .pd_active       (pd_active),
     .sample_phase    (sample_phase),
     .x_valid         (x_valid),
@@ -273,6 +275,7 @@ module dpd_tx
   dpd_capture u_capture (
     .clk             (clk_cap),
     .rst_n           (core_rst_n),
+    .test_mode       (test_mode),
     .clk_obs         (clk_obs_gated),
     .obs_rst_n       (obs_rst_n),
     .obs_data        (obs_data),
@@ -303,6 +306,7 @@ module dpd_tx
   dpd_adaptation u_adaptation (
     .clk             (clk_adp),
     .rst_n           (core_rst_n),
+    .test_mode       (test_mode),
     .sample_phase    (sample_phase),
     .table_role      (table_role),
     .mu_shift        (mu_shift),

@@ -32,13 +32,13 @@ The engine is built from the following modules.
      - eight-bit magnitude estimate of one sample, three stages
    * - ``dpd_lag_multiplier``
      - 2
-     - sequential 44 x 22 bit multiplier, two bits a cycle
+     - sequential 44 x 22 bit multiplier, two bits a cycle; a digit of 3 adds the multiplicand and its double in one three-input sum
    * - ``dpd_adapt_lane``
      - L
      - operand select and register, one ``dpd_cmul``
    * - ``dpd_energy_unit``
      - 1
-     - abs(a)² on one ``dpd_cmul``, error energy sum
+     - abs(a)² on one ``dpd_square_sum``, error energy sum
    * - ``dpd_mag_index``
      - 1
      - feedback index idx(y)
@@ -390,8 +390,9 @@ Search and fill is the worst pass less 1,020 · W cycles.
 Size
 ----
 
-Yosys (``synth -flatten``, generic cells) gives the following for the whole engine. Each lane
-is one ``dpd_cmul`` of about 7,300 cells with its operand registers. The search is about
+Yosys (``synth -flatten``, generic cells) gave the following for the whole engine at 1.0. Each lane
+was one ``dpd_cmul`` of about 7,300 cells with its operand registers; from release 1.2 the
+three-product form takes about 5,100 cells in the project synthesis (Release 1.2 in the plan). The search is about
 5,300 cells, the index unit 3,300 and the energy unit 3,300.
 
 .. list-table::

@@ -92,11 +92,11 @@ enable. The index of the sample presented in cycle *c* is on ``index`` in cycle 
    * - Stage
      - Work
    * - 1
-     - products of each part with its own high byte (signed) and low byte (unsigned)
+     - fold each part to 15 bits and its sign
    * - 2
-     - sums of the two high products and of the two low products
+     - squares of the folded parts (``dpd_square_sum``)
    * - 3
-     - energy = 256 · high sum + low sum, radicand = energy bits 29 to 14, clamp flag = energy ≥ 2\ :sup:`30`
+     - energy = sum of the squares, radicand = energy bits 29 to 14, clamp flag = energy ≥ 2\ :sup:`30`
    * - 4
      - restoring square root, digits 7 to 5
    * - 5
@@ -110,11 +110,34 @@ Complex multiplier
 ``dpd_cmul`` forms the exact product (a_i + j a_q)(b_i + j b_q), with p_i = a_i·b_i − a_q·b_q and
 p_q = a_i·b_q + a_q·b_i in 33 bits. It is a free-running pipeline with no reset and no enable,
 and the product of the operands presented in cycle *c* is on ``p_i`` and ``p_q`` in cycle
-*c* + 3. Each operand is split into a signed high byte and an unsigned low byte. Stage 1 forms
-the four byte products of each of the four real products (16 products of 8 by 8 bits), stage 2
-sums the real and the imaginary part separately for each weight (2\ :sup:`16`, 2\ :sup:`8` and 1),
-and stage 3 adds the three weighted sums. The operands should come straight from flops, because
-stage 1 has no room for logic in front of it.
+*c* + 3. From release 1.2 it uses three real products, k1 = b_i(a_i + a_q), k2 = a_i(b_q − b_i)
+and k3 = a_q(b_i + b_q), with p_i = k1 − k3 and p_q = k1 + k2.
+
+.. list-table:: Complex multiplier stages
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - 1
+     - pre-adders a_i + a_q, b_q − b_i and b_i + b_q (17 bits), radix-4 Booth digits of b_i, a_i and a_q (eight digits each)
+   * - 2
+     - the three 17 by 16 bit products from eight Booth rows each, held as a high part (bits 32 to 16, 17 bits) and a low part (bits 15 to 0 with their carries, 20 bits)
+   * - 3
+     - p_i = 2\ :sup:`16` (k1 high − k3 high) + k1 low − k3 low, p_q = 2\ :sup:`16` (k1 high + k2 high) + k1 low + k2 low
+
+The pre-adders are one bit wider than the operands, so the form is exact for every operand,
+−32768 included, and each product is at most 2\ :sup:`31` in magnitude. Splitting stage 2 at bit
+16 keeps its carry chains to 20 bits. The operands should come straight from flops.
+
+Sum of squares
+--------------
+
+``dpd_square_sum`` forms a² + b² of two signed 16-bit values exactly in 32 bits, with the latency
+of ``dpd_cmul``. Stage 1 folds each value to y = x XOR s for its sign s, so that
+x² = y² + s(2y + 1) with y only 15 bits wide. Stage 2 forms each square from the partial products
+above its diagonal, each cross product once at twice its weight, split at bit 16 like the
+multiplier. Stage 3 adds the two squares. The magnitude index and the adaptation's energy unit use
+it.
 
 Predistorter
 ------------
@@ -312,6 +335,10 @@ Assertions
 
 Unit test
 ---------
+
+``tests/units/multiplier/run.sh`` drives ``dpd_cmul``, ``dpd_square_sum`` and the lag multiplier
+with every combination of 13 extreme values on all four operands (−32768 and 32767 among them),
+each operand through all 65,536 values and 200,000 random operand sets, against exact products.
 
 ``tests/units/tables/run.sh`` builds two Verilator benches. The first drives ``dpd_cmul`` and
 ``dpd_mag_index`` with 4096 operand sets each, a quarter of them extreme values and a third of

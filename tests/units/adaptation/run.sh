@@ -6,7 +6,7 @@ mkdir -p "$build"
 
 python3 "$root/tests/units/adaptation/vectors.py" "$build/vectors"
 
-sources="$root/rtl/dpd_tx_pkg.sv $root/rtl/dpd_cmul.sv $root/rtl/dpd_mag_index.sv \
+sources="$root/rtl/dpd_tx_pkg.sv $root/rtl/dpd_clock_gate.sv $root/tests/units/clock_gate_cell.v $root/rtl/dpd_cmul.sv $root/rtl/dpd_square_sum.sv $root/rtl/dpd_mag_index.sv \
   $root/rtl/dpd_lag_magnitude.sv $root/rtl/dpd_lag_multiplier.sv $root/rtl/dpd_lag_search.sv \
   $root/rtl/dpd_adapt_lane.sv $root/rtl/dpd_energy_unit.sv $root/rtl/dpd_shadow_rmw.sv \
   $root/rtl/dpd_pass_sequencer.sv $root/rtl/dpd_adaptation.sv $root/tests/units/adaptation/tb_adaptation.sv"

@@ -44,6 +44,7 @@ module tb_adaptation;
   dpd_adaptation #(.LANES(LANES)) u_adaptation (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_mode     (1'b0),
     .sample_phase  (sample_phase),
     .table_role    (table_role),
     .mu_shift      (mu_shift),

@@ -10,6 +10,8 @@ verilator --binary --timing --assert --timescale 1ps/1ps -j 2 -Wno-fatal -Wno-li
   --top-module tb_capture --Mdir "$build/obj" -o tb_capture \
   "$root/rtl/dpd_tx_pkg.sv" \
   "$root/rtl/dpd_sync.sv" \
+  "$root/rtl/dpd_clock_gate.sv" \
+  "$root/tests/units/clock_gate_cell.v" \
   "$root/rtl/sim/fakeram7_128x64.sv" \
   "$root/rtl/sim/fakeregfile_128x64.sv" \
   "$root/rtl/dpd_ref_ram.sv" \

@@ -43,6 +43,7 @@ module tb_capture;
   dpd_capture u_capture (
     .clk            (clk),
     .rst_n          (rst_n),
+    .test_mode      (1'b0),
     .clk_obs        (clk_obs),
     .obs_rst_n      (obs_rst_n),
     .obs_data       (obs_data),

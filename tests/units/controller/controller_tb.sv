@@ -38,6 +38,7 @@ module controller_tb;
 
   // DEVICE
   logic        rst_n = 1'b0;
+  logic        test_mode = 1'b0;
   logic        obs_rst_n = 1'b0;
   logic        bb_slot = 1'b0;
   logic        bb_slot_tx = 1'b0;

@@ -19,7 +19,7 @@ python3 tests/units/controller/gen_vectors.py --cycles "$CYCLES" --init-latency 
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
   -GGUARD="$GUARD" -GDRAIN_CYCLES="$DRAIN" -GINIT_LATENCY="$INIT_LATENCY" -GVECTOR_CYCLES="$CYCLES" \
   --top-module controller_tb --Mdir "$BUILD/obj" -o controller_tb \
-  rtl/dpd_tx_pkg.sv rtl/dpd_sync.sv rtl/dpd_slot_sequencer.sv rtl/dpd_adapt_control.sv \
+  rtl/dpd_tx_pkg.sv rtl/dpd_sync.sv rtl/dpd_clock_gate.sv tests/units/clock_gate_cell.v rtl/dpd_slot_sequencer.sv rtl/dpd_adapt_control.sv \
   rtl/dpd_capture_request.sv rtl/dpd_regfile.sv rtl/dpd_ring_core_port.sv rtl/dpd_controller.sv \
   tests/units/controller/controller_tb.sv > "$BUILD/build.log" 2>&1 || { tail -30 "$BUILD/build.log"; exit 1; }
 

@@ -72,6 +72,7 @@ module tb_tables;
   dpd_predistorter u_predistorter (
     .clk            (clk),
     .rst_n          (rst_n),
+    .test_mode      (1'b0),
     .pd_active      (pd_active),
     .sample_phase   (sample_phase),
     .x_valid        (x_valid),
