@@ -188,3 +188,12 @@ stage, and area is the standard-cell area. A dash means that the stage was not r
      - -
      - 0
      - -
+   * - multipliers-1.2
+     - 0bbd15d, multiplier files alone
+     - synthesis per unit and whole: three-product ``dpd_cmul``, squarer, lag multiplier; 76,242 to 67,333 cells
+     - +74.4 (synthesis, ideal clocks)
+     - 0.0
+     - -
+     - -
+     - -
+     - 13,738 (synthesis)
