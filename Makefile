@@ -13,7 +13,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 SDC := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
 SETUP := flow/setup.tcl
 
-.PHONY: all synth floorplan place cts route eco finish clock-report test-clock exception-report gate-report hold-buffers test-tables check check-fails picture picture-cells picture-final views views-commit view-check test-view-check area-report test-area rxslot-power test-rxslot-power shift-power test-shift-power scan-shift test-scan reset-x test-reset-x breakdown test-breakdown signoff ci clean FORCE
+.PHONY: all synth floorplan place cts route eco finish clock-report test-clock exception-report gate-report hold-buffers test-tables check check-fails picture picture-cells picture-final views views-commit view-check test-view-check area-report test-area rxslot-power test-rxslot-power shift-power test-shift-power scan-shift test-scan reset-x test-reset-x breakdown test-breakdown lockstep test-lockstep test-controller-reset signoff ci clean FORCE
 all: place
 
 # INPUT STAMPS
@@ -311,6 +311,20 @@ reset-x:
 
 test-reset-x:
 	tests/cases/reset_x_unreset_output/run.sh
+
+# LOCKSTEP
+# Every bench run with the design beside the RTL of the reference commit, compared at every output in
+# every cycle.
+LOCKSTEP_REFERENCE ?= f031ea6
+
+lockstep:
+	scripts/lockstep.sh --reference $(LOCKSTEP_REFERENCE)
+
+test-lockstep:
+	tests/cases/lockstep_changed_output/run.sh
+
+test-controller-reset:
+	tests/cases/controller_reset_term/run.sh
 
 # POWER AND AREA BREAKDOWN
 # Full-load power at SS by group, unit and class, and the placed cells and area by unit and class,

@@ -254,14 +254,18 @@ power method. The rows below are its findings.
      - medium
      - Lockstep simulation: the 1.1 RTL and the 1.2 RTL run side by side under every run of the testbench, and
        every output is compared in every cycle.
-     - ``make lockstep``. Open until it lands and passes.
+     - ``make lockstep`` (``scripts/lockstep.sh``, in ``make signoff``): every run of the testbench, the 1.2 RTL
+       beside the RTL of f031ea6, all five output ports compared after every edge of the three clocks; 9 of 9
+       runs match. It fails on a changed ring output (``make test-lockstep``).
    * - T6
      - The four-state reset simulation cannot show a gated bank whose enable lacks its reset term, because the
        unknown gated clock acts as an edge before the reset.
      - low
      - A two-state test starts the controller from random register contents, sets the settings and counts,
        applies a minimum-length core reset in a receive slot and in a transmit slot, and reads every register.
-     - Unit test ``controller``, random-start reset case. Open until it lands.
+     - Unit test ``controller_reset``: six random starting states, minimum-length resets in receive and
+       transmit slots, 1,764 checks. It fails with the reset term taken out of the pass-result gate
+       (``make test-controller-reset``), as it does for the swap and abandon counts.
    * - T7
      - ``ser_invert`` behind a settings gate widens the reset window: a reset that asserts between the gate's
        clock pin and the flops' edge is missed at edge 1, so ``ser_data`` would show the old polarity after

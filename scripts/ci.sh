@@ -32,6 +32,9 @@ for test in tests/units/*/run.sh; do
   step "unit_$unit" bash "$test"
 done
 
+# RESET TERMS OF THE GATED BANKS
+step controller_reset_fails make test-controller-reset
+
 # FOUR-STATE RESET
 step reset_x make reset-x
 step reset_x_fails make test-reset-x

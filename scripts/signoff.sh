@@ -53,6 +53,13 @@ step gate_report make gate-report
 step hold_buffers make hold-buffers
 step tables_fail make test-tables
 
+# POWER BREAKDOWN AND LOCKSTEP
+step breakdown make breakdown
+step breakdown_fails make test-breakdown
+step lockstep make lockstep
+step lockstep_fails make test-lockstep
+step controller_reset_fails make test-controller-reset
+
 # SUMMARY
 if ((failed)); then
   echo "signoff: failed: ${failures[*]}"

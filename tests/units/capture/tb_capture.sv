@@ -217,7 +217,7 @@ module tb_capture;
   endtask
 
   // CAPTURES
-  task automatic reference_capture(input int abandon_after);
+  task automatic reference_capture(input int abandon_after, input int hold_after = 0);
     int request_edge;
     int edges = 0;
     @(negedge clk);
@@ -232,6 +232,14 @@ module tb_capture;
       expect_reference(request_edge);
       for (int k = 0; z_edge[k] <= request_edge || z_stream[k] != ref_expected[CAP_SAMPLES - 1]; k++) last_edge = z_edge[k + 1];
       check(edge_core == last_edge, $sformatf("cap_ack rose at edge %0d, last sample at %0d", edge_core, last_edge));
+      if (hold_after > 0) begin
+        bit held = 1'b1;
+        repeat (hold_after) begin
+          @(negedge clk);
+          held &= cap_ack;
+        end
+        check(held, $sformatf("cap_ack fell while cap_req stayed high for %0d edges", hold_after));
+      end
     end else begin
       check(!cap_ack, "reference capture acknowledged before it was abandoned");
     end
@@ -388,6 +396,12 @@ module tb_capture;
     fb_req = 1'b0;
     repeat (16) @(negedge clk);
     read_buffer(1'b1);
+
+    // REQUEST HELD AFTER THE ACKNOWLEDGE
+    // The controller holds cap_req until the feedback is complete too. The writer stops after
+    // sample 1023, so two more captures' worth of samples leave the buffer as it was.
+    reference_capture(-1, 8 * CAP_SAMPLES);
+    read_buffer(1'b0);
 
     // CORE RESET IN A REFERENCE CAPTURE
     // A request and a read in the first cycle after reset are both served.
