@@ -6,7 +6,8 @@ import odb
 # TARGETS
 ASPECT = 1.6
 ASPECT_TOLERANCE = 0.01
-UTILISATION_RANGE = (0.50, 0.65)
+FROZEN_DIE_UM = (231.552, 144.720)
+UTILISATION_CEILING = 0.65
 KEEPOUT_WIDTH_SHARE = 0.25
 KEEPOUT_HEIGHT_SHARE = 0.30
 MACRO_ORIENTATIONS = {"R0", "MY"}
@@ -97,6 +98,8 @@ def main(path):
     aspect = width / height
     check.expect(abs(aspect / ASPECT - 1) <= ASPECT_TOLERANCE,
                  f"outline: aspect {aspect:.3f}, target {ASPECT}")
+    check.expect((round(width, 3), round(height, 3)) == FROZEN_DIE_UM,
+                 f"outline: die {width:.3f} x {height:.3f} um, frozen {FROZEN_DIE_UM[0]} x {FROZEN_DIE_UM[1]} um")
 
     keepout_left = (1 - KEEPOUT_WIDTH_SHARE) * width
     keepout_top = KEEPOUT_HEIGHT_SHARE * height
@@ -115,9 +118,10 @@ def main(path):
             cell_area += area
     core_area = core.dx() * core.dy() / units**2
     utilisation = (cell_area + macro_area) / (core_area - keepout_in_core)
-    low, high = UTILISATION_RANGE
-    check.expect(low <= utilisation <= high,
-                 f"utilisation: {100 * utilisation:.1f}% outside {100 * low:.0f}% to {100 * high:.0f}%")
+    # The outline was set at RTL freeze from 52% starting utilisation and stays, so a smaller netlist
+    # fills less of it. Only the ceiling for routing is held here.
+    check.expect(utilisation <= UTILISATION_CEILING,
+                 f"utilisation: {100 * utilisation:.1f}% above {100 * UTILISATION_CEILING:.0f}%")
 
     # KEEP-OUT
     for inst in block.getInsts():

@@ -149,6 +149,33 @@ machinery left main. The testbench and its vectors are now the specification's l
 The floorplan stage keeps the frozen height of 144.720 um instead of recomputing the outline from
 the netlist, and fails if the netlist would fill more than 52% of it.
 
+What has landed for 1.2, each with its run record:
+
+- The breakdown of 1.1's power and area at SS over the workload activity, which the targets below
+  start from (`make breakdown`, runs: Baseline of release 1.1 for power and area).
+- The Release 1.2 section of the plan, reviewed before the changes were built; its 14 findings
+  are rows T1 to T14 of the design review, each with its fix and the test or run that covers it.
+- The three-product Booth multiplier, a squarer in the energy and index units and a leaner lag
+  multiplier (runs: Multipliers of release 1.2), and 50 local clock gates on register banks
+  below the regional gates (Register bank clock gates in the plan). The locked testbench passes
+  (14 of 14 under the sign-off command), and `make lockstep` runs every bench run with the 1.2
+  RTL beside the RTL of f031ea6 and finds every output equal in every cycle (9 of 9 runs).
+- The timing ECO stage now routes in one session (runs: Lost pin access in the timing ECO stage).
+
+| figure | 1.1 | 1.2 target | 1.2 so far | from |
+|---|---|---|---|---|
+| cells after synthesis | 76,228 | 72,000 or fewer | 64,198 | `make synth` of 0bbd15d |
+| placed cells | 86,513 | 79,000 or fewer | not yet built to the end | |
+| standard-cell area | 12,067 um² | 11,200 um² or less | not yet built to the end | |
+| hold buffers, all classes | 6,010 | 1,500 or fewer | not yet built to the end | |
+| hold buffers on scan inputs | 4,256 | 400 or fewer | not yet built to the end | |
+| standard-cell power, full load, SS | 31.21 mW | 28.1 mW or less | not yet measured; 2.8 mW estimated for the gates | `make rxslot-power` |
+
+Open for 1.2: the clock stage for the local gates (review finding T1), the scan order by clock leaf
+and the hold repair (T2, T3), the clk_ring repeaters, the measured power, the views and the release
+run. Until the clock stage carries the local gates, `make signoff` on main builds a tree that
+treats them as ordinary sinks, and its clock figures are not those of a release.
+
 ### Rebuilding 1.0 and 1.1
 
 Each release is rebuilt from its own commit, in a clone with build/ linked to an empty folder:
