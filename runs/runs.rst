@@ -197,3 +197,12 @@ stage, and area is the standard-cell area. A dash means that the stage was not r
      - -
      - -
      - 13,738 (synthesis)
+   * - clock-stage-local-gates-first
+     - 1fa1208
+     - ``make finish``: stopped in shift-mode hold (RSZ-0060 after 3,986 buffers, -473.7 ps at an SI pin behind a local gate with no tree)
+     - -0.6 (placement)
+     - -
+     - -473.7 (shift)
+     - -
+     - -
+     - -

@@ -95,10 +95,9 @@ Closed:
 - The hand-off views are built by `make views`, the text views (LEF, Liberty, SDC) are committed in
   views/ and named under `[[rebuilt]]`, and the view check compares the models' port arcs with the
   block's own timing at SS and FF and the LEF with the database (Integration notes).
-- CI runs the function checks with coverage, the unit tests, the reset simulation, the flow to
-  placement with `signoff --early`, the floorplan check and the area report, each with its failing
-  case, and for 1.1 the patched copy's function checks and unit tests (19 steps, 23 minutes in a
-  fresh clone of fc4ec81, run beside the release run of 1.1).
+- CI runs the function checks with coverage and mutants, the unit tests, the reset simulations,
+  the flow to placement with `signoff --early`, the floorplan check and the area report, each with
+  its failing case (19 steps, 20 minutes in a fresh clone of fd25a43).
 - Version 1.1 (runs: ECO 1.1), as it stands at 4662665: the lane inversion is a patch set in eco/ that `make eco-source`
   applies to a copy of the sources, with its own bench run, unit tests, coverage and mutants, and
   an ECO stage (eco/ser_invert.tcl) on the final 1.0 database that adds 19 cells, moves none and
@@ -116,10 +115,12 @@ Open, and noticed but left alone:
 - The `clk_ring` port now drives only its entry buffer, but that buffer drives the same 110 um of
   wire to the root buffer, whose input sees 127.6 ps at SS. No limit applies there, and a repeater
   was not tried.
-- The router of 1.0's timing ECO stage (flow/eco.tcl) stops on a pin without access (DRT-1231) on a
-  flop that the round did not touch, and make runs the stage a second time with the nets around
-  that pin routed anew. The cause of the lost access was not found. The 1.1 ECO stage has the same
-  retry; in the release run of 1.1 it routed in one session.
+- The router of 1.0's timing ECO stage (flow/eco.tcl) stopped on a pin without access (DRT-1231) on a
+  flop that the round did not touch, and make ran the stage a second time. The cause was traced
+  since: the scan enable wire had been saved in two pieces that meet inside the pin on the edge of
+  a router window. flow/eco.tcl now routes such nets again, and on 1.0's inputs the stage routed in
+  one session with the same repairs (runs: Lost pin access in the timing ECO stage). The releases
+  1.0 and 1.1 keep the retry at their own commits.
 - The SRAM views are typical-only, so the macro figures (macro clock pins, macro power, drop) are
   estimates.
 - The hold margin for flat timing in the chip rests on figures for another block; dpd_tx was not
@@ -173,8 +174,9 @@ What has landed for 1.2, each with its run record:
 
 Open for 1.2: the clock stage for the local gates (review finding T1), the scan order by clock leaf
 and the hold repair (T2, T3), the clk_ring repeaters, the measured power, the views and the release
-run. Until the clock stage carries the local gates, `make signoff` on main builds a tree that
-treats them as ordinary sinks, and its clock figures are not those of a release.
+run. Until the clock stage carries the local gates, `make signoff` on main stops in the shift-mode
+hold session, where the local gates drive their banks with no tree below them (runs: First clock
+stage with the local gates).
 
 ### Rebuilding 1.0 and 1.1
 
@@ -281,6 +283,9 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME` (default /opt/orfs/flow).
 | `make views-commit` | copies the built text views into views/ |
 | `make view-check` | the models' port arcs and the LEF against the routed design (`make test-view-check`) |
 | `make exception-report`, `make gate-report`, `make hold-buffers` | the tables of exceptions, gate enables and hold buffers (`make test-tables`) |
+| `make breakdown` | full-load power at SS by group, unit and class, cells and area by unit and class, after `make rxslot-power` (`make test-breakdown`) |
+| `make lockstep` | every bench run with the RTL beside that of f031ea6 (1.1's function), outputs compared in every cycle (`make test-lockstep`) |
+| `make test-controller-reset` | the failing case of the random-start reset unit test (`tests/units/controller_reset`) |
 | `signoff run signoff/dpd_tx.toml --only lock,design,bench` | the testbench under sign-off |
 | `tests/units/NAME/run.sh` | one unit test |
 | `python3 model/gen_vectors.py` | regenerates the testbench vectors in tests/cases/ |
