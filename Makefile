@@ -71,7 +71,7 @@ place: $(BUILD)/3_place.odb
 $(BUILD)/3_place.odb: $(BUILD)/2_floorplan.odb $(STAMPS)/place.md5
 	$(call openroad_stage,place,3_place)
 
-$(STAMPS)/cts.md5: $(SETUP) flow/corners.tcl flow/cts.tcl $(SDC) FORCE
+$(STAMPS)/cts.md5: $(SETUP) flow/corners.tcl flow/cts.tcl flow/scan_order.tcl $(SDC) FORCE
 	$(stamp)
 $(STAMPS)/shift_hold.md5: $(SETUP) flow/corners.tcl flow/shift_hold.tcl $(SDC) FORCE
 	$(stamp)

@@ -336,12 +336,61 @@ set_propagated_clock [all_clocks]
 # The tree builder moves the ring's entry buffer to the root of its tree, 110 um from the port, so
 # it goes back to the port.
 place_at $ring_entry $ring_x $ring_y
+
+# RING ROOT REPEATERS
+# The root buffer stands at the centre of the ring flops, and the entry buffer alone drove the wire
+# to it, 128 ps of slew at SS once routed. Repeaters now split that wire every 60 um or less, along a
+# path that leaves the port level and then turns to the root, which passes below the capture macros.
+set ring_root_pins [lmap iterm [$ring_tree_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+if {[llength $ring_root_pins] != 1} {
+  error "clk_ring entry drives [llength $ring_root_pins] pins, one root buffer expected"
+}
+set ring_root_pin [lindex $ring_root_pins 0]
+lassign [$ring_root_pin getAvgXY] valid root_x root_y
+set root_x [expr {$root_x / double($units)}]
+set root_y [expr {$root_y / double($units)}]
+set level [expr {abs($root_x - $ring_x)}]
+set length [expr {$level + abs($root_y - $ring_y)}]
+set repeaters [expr {int(ceil($length / 60.0)) - 1}]
+set previous $ring_tree_net
+$ring_root_pin disconnect
+for {set i 1} {$i <= $repeaters} {incr i} {
+  set along [expr {$length * $i / ($repeaters + 1)}]
+  if {$along <= $level} {
+    set x [expr {$ring_x + ($root_x > $ring_x ? $along : -$along)}]
+    set y $ring_y
+  } else {
+    set x $root_x
+    set y [expr {$ring_y + ($root_y > $ring_y ? 1 : -1) * ($along - $level)}]
+  }
+  set repeater [add_buffer clk_ring_repeater_$i BUFx12f_ASAP7_75t_SL $previous $x $y]
+  set previous [[$repeater findITerm Y] getNet]
+}
+$ring_root_pin connect $previous
 detailed_placement
 estimate_parasitics -placement
 
-# SRAMS JOIN THEIR TREES
-# Each clock pin gets a buffer of its own beside the leaf buffer nearest to it, fed from the same
-# branch, so the macro sees the leaf level's delay without loading a leaf.
+# Worst slew at SS over every pin of a clock tree, through its buffers.
+proc tree_slew {net} {
+  set worst 0.0
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach pin [get_pins -quiet -of_objects $current] {
+      set worst [expr {max($worst, [slew $pin])}]
+      set cell [get_cells -of_objects $pin]
+      if {[get_property $pin direction] eq "input" && [is_buffer $cell]} {
+        lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      }
+    }
+  }
+  return $worst
+}
+puts [format "clk_ring root: %.0f um from the entry, %d repeaters, worst slew in the tree %.1f ps" \
+  $length $repeaters [tree_slew [get_nets [$ring_net getName]]]]
+
+# LEAVES
+# A leaf buffer drives a net with a sink that is not a buffer.
 proc leaf_buffers {net} {
   set leaves {}
   set nets [list $net]
@@ -366,7 +415,24 @@ proc leaf_buffers {net} {
   return $leaves
 }
 
+# SRAMS JOIN THEIR TREES
+# The macro models hold every input for 50 ps after the clock. A buffer at the pin fed straight from
+# the branch above the nearest leaf drove its clock pin about 50 ps after the flops that launch into
+# it at FF, since the branch then carried the long wire to the macro, and hold repair put 929 buffers
+# in front of the macro inputs. The pin keeps its own buffer, but a feed buffer now stands beside the
+# leaf's parent, shares its input and drives the wire, so the macro sees the same number of stages as
+# the flops of that leaf and no long wire on a branch.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "no driver on [$net getName]"
+}
+
 set sram_count 0
+set sram_sinks {}
 foreach item $sram_pins {
   lassign $item iterm name
   lassign [$iterm getAvgXY] valid pin_x pin_y
@@ -383,11 +449,17 @@ foreach item $sram_pins {
   if {$nearest eq ""} {
     error "no leaf buffer below $name"
   }
-  set parent [[$nearest findITerm A] getNet]
-  set inst [$iterm getInst]
-  set buffer [add_buffer clk_sram_[incr sram_count] [[$nearest getMaster] getName] $parent \
+  set parent [driver_of [[$nearest findITerm A] getNet]]
+  if {[$parent findITerm A] eq "NULL"} {
+    error "leaf [$nearest getName] hangs from [$parent getName], not from a buffer"
+  }
+  lassign [[$parent findITerm Y] getAvgXY] valid x y
+  set feed [add_buffer clk_sram_feed_[incr sram_count] BUFx12f_ASAP7_75t_SL [[$parent findITerm A] getNet] \
+    [expr {$x / double($units)}] [expr {$y / double($units)}]]
+  set buffer [add_buffer clk_sram_$sram_count BUFx8_ASAP7_75t_SL [[$feed findITerm Y] getNet] \
     [expr {$pin_x / double($units) - 2.0}] [expr {$pin_y / double($units)}]]
   $iterm connect [[$buffer findITerm Y] getNet]
+  lappend sram_sinks [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
 detailed_placement
 estimate_parasitics -placement
@@ -445,26 +517,73 @@ proc split_leaf {leaf} {
   return $buffer
 }
 
+# Each buffer in the list is sized up or split until its loads meet the goal. Buffers that a split
+# creates join the list.
+proc meet_slew {buffers} {
+  global leaf_slew_goal leaf_sizes resized split
+  while {[llength $buffers]} {
+    set buffers [lassign $buffers leaf]
+    if {[leaf_slew $leaf] <= $leaf_slew_goal} continue
+    set size [lsearch $leaf_sizes [[$leaf getMaster] getName]]
+    if {$size >= 0 && $size < [llength $leaf_sizes] - 1} {
+      $leaf swapMaster [master [lindex $leaf_sizes [expr {$size + 1}]]]
+      incr resized
+      lappend buffers $leaf
+    } elseif {[[[$leaf findITerm Y] getNet] getITermCount] > 2} {
+      lappend buffers $leaf [split_leaf $leaf]
+      incr split
+      estimate_parasitics -placement
+    } else {
+      error [format "leaf %s drives one sink at %.1f ps" [$leaf getName] [leaf_slew $leaf]]
+    }
+  }
+}
+
 set leaves {}
 foreach net $tree_nets {
   lappend leaves {*}[leaf_buffers [get_nets $net]]
 }
 set resized 0
 set split 0
-while {[llength $leaves]} {
-  set leaves [lassign $leaves leaf]
-  if {[leaf_slew $leaf] <= $leaf_slew_goal} continue
-  set size [lsearch $leaf_sizes [[$leaf getMaster] getName]]
-  if {$size >= 0 && $size < [llength $leaf_sizes] - 1} {
-    $leaf swapMaster [master [lindex $leaf_sizes [expr {$size + 1}]]]
+meet_slew $leaves
+
+# The ring's leaves lie far apart, and behind its BUFx12f branch buffers their inputs read up to 90 ps
+# at SS. Once the leaves are done, the branch buffers below the ring's root take the same check from
+# the bottom up. A split adds a load to the branch above, so the check runs again until it changes
+# nothing. The root buffer is not split, since that would load the repeaters, but moves to the centre
+# of its loads and is sized.
+proc branch_buffers {net} {
+  set branches {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach pin [get_pins -quiet -of_objects $current -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      set output [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      set loads [get_pins -quiet -of_objects $output -filter "direction == input"]
+      if {[llength [lmap load $loads {expr {[is_buffer [get_cells -of_objects $load]] ? [continue] : $load}}]]} continue
+      if {[llength $loads] > 1} {
+        set branches [linsert $branches 0 [sta::sta_to_db_inst $cell]]
+      }
+      lappend nets $output
+    }
+  }
+  return $branches
+}
+
+set ring_root [$ring_root_pin getInst]
+set changes -1
+while {$changes != $resized + $split} {
+  set changes [expr {$resized + $split}]
+  meet_slew [branch_buffers [get_nets [[[$ring_root findITerm Y] getNet] getName]]]
+}
+set root_loads [lmap iterm [[[$ring_root findITerm Y] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+place_at $ring_root {*}[centre_of $root_loads]
+estimate_parasitics -placement
+foreach size {BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} {
+  if {[leaf_slew $ring_root] > $leaf_slew_goal} {
+    $ring_root swapMaster [master $size]
     incr resized
-    lappend leaves $leaf
-  } elseif {[[[$leaf findITerm Y] getNet] getITermCount] > 2} {
-    lappend leaves $leaf [split_leaf $leaf]
-    incr split
-    estimate_parasitics -placement
-  } else {
-    error [format "leaf %s drives one sink at %.1f ps" [$leaf getName] [leaf_slew $leaf]]
   }
 }
 detailed_placement
@@ -481,7 +600,7 @@ proc leaf_summary {label} {
   }
   puts [format "%s: %d leaves, worst clock-pin slew %.1f ps at SS" $label $count $worst]
 }
-puts "leaf slew: $resized leaves resized, $split split"
+puts "leaf slew: $resized leaf and ring branch buffers resized, $split split"
 leaf_summary "leaves before balancing"
 
 # TREE BALANCE
@@ -591,6 +710,13 @@ foreach region [dict keys $regions] {
   lassign [spread [dict get $tree_sinks $region]] low high
   puts [format "tree %s: gate output %.1f ps, sinks %.1f to %.1f ps" $region [arrival [gate_pin $region output]] $low $high]
 }
+foreach pin $sram_sinks {
+  puts [format "sram %s: %.1f ps, slew %.1f ps" [get_full_name $pin] [arrival $pin] [slew $pin]]
+}
+
+# SCAN ORDER
+source flow/scan_order.tcl
+estimate_parasitics -placement
 
 # TIMING REPAIR
 # The constraints are read again so that port budgets count from the tree's mean arrival.
@@ -608,7 +734,12 @@ repair_design
 # Global routing took 35 ps of setup slack against the placement estimates in the first trial
 # (runs: Global route), so setup is repaired here with that much to spare.
 repair_timing -setup -setup_margin 35
+# Hold repair alone may take the delay cells HB1xp67 to HB4xp67, which the fractional-size rule keeps
+# from every other repair. Their two pins sit at opposite ends of the cell. One HB4xp67 gives about
+# 40 ps at FF, where a BUFx2 gives 15, so most pins take one cell in place of two or three.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 15 -max_buffer_percent 30
+set_dont_use $dont_use
 
 detailed_placement
 optimize_mirroring
@@ -628,5 +759,6 @@ report_checks -path_delay min -group_path_count 10 -digits 1 >> $reports/4_cts_t
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/4_cts_timing.txt
 report_clock_latency -digits 1 >> $reports/4_cts_timing.txt
 leaf_summary "leaves after repair"
+puts [format "clk_ring tree: worst slew %.1f ps at SS" [tree_slew [get_nets [$ring_net getName]]]]
 
 save_stage 4_2_func

@@ -206,3 +206,12 @@ stage, and area is the standard-cell area. A dash means that the stage was not r
      - -
      - -
      - -
+   * - scan-order
+     - the commit that adds it, on the f031ea6 placement
+     - clock stage and global route: chains by clock leaf, HB delay cells, macro clock feeds, clk_ring repeaters; 6,306 to 1,236 hold buffers (697 on scan inputs)
+     - -47.6 (global route)
+     - -
+     - +8.5
+     - -
+     - -
+     - -
