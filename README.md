@@ -162,6 +162,10 @@ What has landed for 1.2, each with its run record:
   (14 of 14 under the sign-off command), and `make lockstep` runs every bench run with the 1.2
   RTL beside the RTL of f031ea6 and finds every output equal in every cycle (9 of 9 runs).
 - The timing ECO stage now routes in one session (runs: Lost pin access in the timing ECO stage).
+- The clock stage stitches the chains again by clock leaf and repairs hold with delay cells. On the
+  placement of f031ea6 it cut the hold buffers at the clock stage from 6,306 to 1,236, 697 of them on
+  scan inputs against the target of 400 (runs: Scan order by clock leaf and hold repair with delay
+  cells). It has not yet run with the local gates or been routed in detail.
 
 | figure | 1.1 | 1.2 target | 1.2 so far | from |
 |---|---|---|---|---|
@@ -172,8 +176,8 @@ What has landed for 1.2, each with its run record:
 | hold buffers on scan inputs | 4,256 | 400 or fewer | not yet built to the end | |
 | standard-cell power, full load, SS | 31.21 mW | 28.1 mW or less | not yet measured; 2.8 mW estimated for the gates | `make rxslot-power` |
 
-Open for 1.2: the clock stage for the local gates (review finding T1), the scan order by clock leaf
-and the hold repair (T2, T3), the clk_ring repeaters, the measured power, the views and the release
+Open for 1.2: the clock stage for the local gates (review finding T1), the derated-margin chain
+order and the remaining scan and SRAM hold buffers (T2, T3), the routed clk_ring slew, the measured power, the views and the release
 run. Until the clock stage carries the local gates, `make signoff` on main stops in the shift-mode
 hold session, where the local gates drive their banks with no tree below them (runs: First clock
 stage with the local gates).
