@@ -71,7 +71,7 @@ place: $(BUILD)/3_place.odb
 $(BUILD)/3_place.odb: $(BUILD)/2_floorplan.odb $(STAMPS)/place.md5
 	$(call openroad_stage,place,3_place)
 
-$(STAMPS)/cts.md5: $(SETUP) flow/corners.tcl flow/cts.tcl flow/scan_order.tcl $(SDC) FORCE
+$(STAMPS)/cts.md5: $(SETUP) flow/corners.tcl flow/cts.tcl flow/cts_gates.tcl flow/scan_order.tcl $(SDC) FORCE
 	$(stamp)
 $(STAMPS)/shift_hold.md5: $(SETUP) flow/corners.tcl flow/shift_hold.tcl $(SDC) FORCE
 	$(stamp)
@@ -176,6 +176,7 @@ test-tables:
 	@status=0; \
 	tests/cases/exception_matches_nothing/run.sh $(TABLE_DATABASE) || status=1; \
 	tests/cases/gate_missing_database/run.sh || status=1; \
+	tests/cases/gate_logic_enable/run.sh $(BUILD)/4_cts.odb || status=1; \
 	tests/cases/hold_buffers_missing_database/run.sh || status=1; \
 	exit $$status
 

@@ -125,6 +125,8 @@ proc spread {pins} {
   list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]
 }
 
+source flow/cts_gates.tcl
+
 # CLOCK GATES
 # Each region's gate is found on the clk_core net and placed at the centre of the flops that it clocks.
 # Gates and every clock buffer take the SLVT flavour, which keeps the trunk and the trees within the
@@ -155,6 +157,9 @@ foreach region [dict keys $regions] {
   puts [format "tap %s: %s at (%.1f, %.1f), %d pins" $region [$gated_net getName] $x $y [$gated_net getITermCount]]
 }
 
+
+# LOCAL GATES OFF
+local_gates_off
 
 # TRUNK
 # The port sits on the bottom edge left of the keep-out. The entry buffer drives the trunk to the die
@@ -336,6 +341,9 @@ set_propagated_clock [all_clocks]
 # The tree builder moves the ring's entry buffer to the root of its tree, 110 um from the port, so
 # it goes back to the port.
 place_at $ring_entry $ring_x $ring_y
+
+# REGIONAL GATES BACK
+regional_gates_back
 
 # RING ROOT REPEATERS
 # The root buffer stands at the centre of the ring flops, and the entry buffer alone drove the wire
@@ -713,6 +721,9 @@ foreach region [dict keys $regions] {
 foreach pin $sram_sinks {
   puts [format "sram %s: %.1f ps, slew %.1f ps" [get_full_name $pin] [arrival $pin] [slew $pin]]
 }
+
+# LOCAL GATES JOIN
+local_gates_join
 
 # SCAN ORDER
 source flow/scan_order.tcl

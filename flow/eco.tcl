@@ -78,7 +78,17 @@ close $file
 set leaf_sizes {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_pin_slew_limit 58.0
 set slow_leaves {}
-foreach pin [all_registers -clock_pins] {
+# The clock stage's feed buffers drive the clock pins of local gates, and are leaves as well.
+set leaf_pins [all_registers -clock_pins]
+foreach inst [$block getInsts] {
+  if {![string match clk_local_feed_* [$inst getName]]} continue
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend leaf_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+}
+foreach pin $leaf_pins {
   if {[get_property $pin slew_max] <= $clock_pin_slew_limit} continue
   set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
   set leaf [sta::sta_to_db_inst [get_cells -of_objects $driver]]

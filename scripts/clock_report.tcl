@@ -64,7 +64,8 @@ if {$mode eq "shift"} {
 }
 
 # TREE WALK
-# From a clock port through buffers and gates, each sink is tagged with the last gate above it.
+# From a clock port through buffers and gates, each sink is tagged with the last gate above it, and
+# each gate with the gate above it (trunk for a regional gate).
 proc is_buffer {cell} {
   regexp {^(BUF|INV|HB)} [get_property $cell ref_name]
 }
@@ -74,7 +75,7 @@ proc is_gate {cell} {
 }
 
 proc walk {port} {
-  global tree_pins sinks gates
+  global tree_pins sinks gates parents gate_clocks
   set queue [list [get_nets $port] trunk]
   while {[llength $queue]} {
     set queue [lassign $queue net leg]
@@ -91,6 +92,8 @@ proc walk {port} {
       } elseif {[is_gate $cell] && [get_property $pin name] eq "CLK"} {
         set name [get_full_name $cell]
         dict set gates $port $name $output
+        dict set parents $name $leg
+        dict set gate_clocks $name $pin
         lappend tree_pins $output
         lappend queue [get_nets -of_objects $output] $name
       } else {
@@ -111,6 +114,8 @@ proc arrival {pin} {
 set tree_pins {}
 set sinks {}
 set gates {}
+set parents {}
+set gate_clocks {}
 foreach port {clk_core clk_obs clk_ring} {
   walk $port
 }
@@ -137,9 +142,13 @@ puts [format "%-34s %6s %8s %8s %8s" "leg" "sinks" "min ps" "mean ps" "max ps"]
 # Regional gate outputs and the fifth leg
 set core_gates {}
 if {[catch {
-  set core_gates [dict get $gates clk_core]
+  dict for {name pin} [dict get $gates clk_core] {
+    if {[dict get $parents $name] eq "trunk"} {
+      dict set core_gates $name $pin
+    }
+  }
   if {[dict size $core_gates] != 5} {
-    error "[dict size $core_gates] gates on clk_core, five expected"
+    error "[dict size $core_gates] gates on the clk_core trunk, five expected"
   }
   set regional {}
   set taps {}
@@ -167,6 +176,7 @@ foreach port {clk_core clk_obs} {
       if {[lindex $key 0] ne $port} continue
       set times [lmap pin $pins {arrival $pin}]
       lappend all {*}$times
+      if {[dict exists $parents [lindex $key 1]] && [dict get $parents [lindex $key 1]] ne "trunk"} continue
       puts [format "%-34s %6d %8.1f %8.1f %8.1f" $key [llength $times] [tcl::mathfunc::min {*}$times] \
         [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::max {*}$times]]
     }
@@ -180,6 +190,29 @@ foreach port {clk_core clk_obs} {
   } message]} {
     row "$port insertion and skew" - $insertion_limit "unmeasured: $message"
   }
+}
+
+# Local gates below the regional gates, with their flops inside the figures above
+if {[catch {
+  set locals 0
+  puts ""
+  puts [format "%-56s %-18s %8s %6s %8s %8s" "local gate" "below" "clock ps" "flops" "min ps" "max ps"]
+  dict for {port port_gates} $gates {
+    foreach name [dict keys $port_gates] {
+      set parent [dict get $parents $name]
+      if {$parent eq "trunk"} continue
+      if {![dict exists $sinks "$port $name"]} {
+        error "no sinks below $name"
+      }
+      set times [lmap pin [dict get $sinks "$port $name"] {arrival $pin}]
+      puts [format "%-56s %-18s %8.1f %6d %8.1f %8.1f" $name [lindex [split $parent .] 0] \
+        [arrival [dict get $gate_clocks $name]] [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+      incr locals
+    }
+  }
+  row "local gates below the regional gates" $locals - -
+} message]} {
+  row "local gates" - - "unmeasured: $message"
 }
 
 # Clock-pin slew against the SDC's clock-path limit

@@ -166,6 +166,11 @@ What has landed for 1.2, each with its run record:
   placement of f031ea6 it cut the hold buffers at the clock stage from 6,306 to 1,236, 697 of them on
   scan inputs against the target of 400 (runs: Scan order by clock leaf and hold repair with delay
   cells). It has not yet run with the local gates or been routed in detail.
+- The clock stage builds a tree below each local gate and joins its clock pin high in its region's
+  tree (review finding T1). In a clock-stage run on the 1.2 placement, with the stage as it stood
+  before the scan-order change, clk_core insertion was 312.6 ps SS and 207.5 ps FF and skew 59.8 ps
+  and 43.3 ps on the placement estimate, every gating check positive, setup +34.9 ps after the
+  stage's repairs. The stage as committed, with both changes together, has not been run yet.
 
 | figure | 1.1 | 1.2 target | 1.2 so far | from |
 |---|---|---|---|---|
@@ -176,7 +181,7 @@ What has landed for 1.2, each with its run record:
 | hold buffers on scan inputs | 4,256 | 400 or fewer | not yet built to the end | |
 | standard-cell power, full load, SS | 31.21 mW | 28.1 mW or less | not yet measured; 2.8 mW estimated for the gates | `make rxslot-power` |
 
-Open for 1.2: the clock stage for the local gates (review finding T1), the derated-margin chain
+Open for 1.2: a run of the merged clock stage and the routing of 1.2 (review finding T1), the derated-margin chain
 order and the remaining scan and SRAM hold buffers (T2, T3), the routed clk_ring slew, the measured power, the views and the release
 run. Until the clock stage carries the local gates, `make signoff` on main stops in the shift-mode
 hold session, where the local gates drive their banks with no tree below them (runs: First clock
