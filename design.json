@@ -50,6 +50,7 @@
       "tb/dpd_tb_chain_check.sv",
       "tb/dpd_tb_adapt_ref.sv",
       "tb/dpd_tb_sequencer.sv",
+      "tb/dpd_tb_invert.sv",
       "tb/dpd_tx_tb.sv"
     ],
     "inc": [],

@@ -488,6 +488,20 @@ proc leaf_slew {leaf} {
   return $worst
 }
 
+# Worst slew at SS over the input pins on the net that an instance drives.
+proc driver_slew {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+    set worst [expr {max($worst, [slew $pin])}]
+  }
+  return $worst
+}
+
 proc centre_of {iterms} {
   set sum_x 0.0
   set sum_y 0.0
@@ -499,6 +513,8 @@ proc centre_of {iterms} {
   list [expr {$sum_x / [llength $iterms] / $::units}] [expr {$sum_y / [llength $iterms] / $::units}]
 }
 
+# A split buffer takes a name of its own, since a leaf may be split more than once.
+set split_count 0
 proc split_leaf {leaf} {
   set sinks {}
   foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
@@ -515,7 +531,7 @@ proc split_leaf {leaf} {
   set kept [lmap sink [lrange $sinks 0 [expr {$half - 1}]] {lindex $sink 0}]
   set moved [lmap sink [lrange $sinks $half end] {lindex $sink 0}]
   lassign [centre_of $moved] x y
-  set buffer [add_buffer [$leaf getName]_split BUFx8_ASAP7_75t_SL [[$leaf findITerm A] getNet] $x $y]
+  set buffer [add_buffer clk_split_[incr ::split_count] BUFx8_ASAP7_75t_SL [[$leaf findITerm A] getNet] $x $y]
   foreach iterm $moved {
     $iterm disconnect
     $iterm connect [[$buffer findITerm Y] getNet]
@@ -609,6 +625,35 @@ proc leaf_summary {label} {
   puts [format "%s: %d leaves, worst clock-pin slew %.1f ps at SS" $label $count $worst]
 }
 puts "leaf slew: $resized leaf and ring branch buffers resized, $split split"
+
+# FEED DRIVERS
+# Each SRAM feed adds a BUFx12f input to the net above its leaf's parent. The obs gate with four
+# feeds and the table tree's first buffer with six read 67 ps at their loads at SS, so the driver of
+# every net that a feed joined takes the next size up until its loads meet the leaf goal: a buffer
+# up to BUFx24, a gate up to ICGx4.
+set driver_sizes {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx5_ASAP7_75t_SL
+  BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+  BUFx24_ASAP7_75t_SL}
+set gate_sizes {ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL}
+set feed_drivers {}
+for {set i 1} {$i <= $sram_count} {incr i} {
+  set driver [driver_of [[[$block findInst clk_sram_feed_$i] findITerm A] getNet]]
+  if {$driver ni $feed_drivers} {
+    lappend feed_drivers $driver
+  }
+}
+foreach driver $feed_drivers {
+  set name [[$driver getMaster] getName]
+  set sizes [expr {[string match ICG* $name] ? $gate_sizes : $driver_sizes}]
+  set size [lsearch $sizes $name]
+  set before [driver_slew $driver]
+  while {$size >= 0 && [driver_slew $driver] > $leaf_slew_goal && $size < [llength $sizes] - 1} {
+    $driver swapMaster [master [lindex $sizes [incr size]]]
+    estimate_parasitics -placement
+  }
+  puts [format "feed driver %s: %s, loads %.1f ps at SS, %.1f before" [$driver getName] \
+    [[$driver getMaster] getName] [driver_slew $driver] $before]
+}
 leaf_summary "leaves before balancing"
 
 # TREE BALANCE
@@ -627,10 +672,20 @@ proc pad {loads cell count} {
       $iterm connect $output
     }
     set iterms [list [$buffer findITerm A]]
+    # A pad in front of a root drives every load of that root. As a BUFx2 in front of nine macro
+    # feeds it gave their inputs 116 ps at SS, so each pad takes the next size up until its loads
+    # meet the leaf goal.
+    estimate_parasitics -placement
+    set size 0
+    while {[driver_slew $buffer] > $::leaf_slew_goal && $size < [llength $::pad_sizes] - 1} {
+      $buffer swapMaster [master [lindex $::pad_sizes [incr size]]]
+      estimate_parasitics -placement
+    }
   }
 }
 
 set pad_cell BUFx2_ASAP7_75t_SL
+set pad_sizes {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set pad_count 0
 set skew_goal 60.0
 set tree_sinks {}

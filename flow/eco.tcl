@@ -100,10 +100,14 @@ puts [format "routed: worst setup %.1f ps, worst hold %.1f ps" $setup $hold]
 
 # Hold keeps 6 ps beyond the uncertainty for flat timing in the chip, as in the shift-mode stage.
 set hold_goal 8.0
+# Setup at SS is to be no worse than release 1.1's +28.0 ps. The first routed 1.2 database read
+# +21.1 ps here, which sign-off reads alike (1.0: 28.0 here, 27.96 at sign-off), so setup is
+# repaired whenever it is under 30 ps.
+set setup_goal 30.0
 
 # ECO ROUND
 # Cells that repair resizes, adds or moves lose their wires, and only their nets are routed again.
-if {$setup < 0 || $hold < $hold_goal || [dict size $slow_leaves] || [llength $shift_touched]} {
+if {$setup < $setup_goal || $hold < $hold_goal || [dict size $slow_leaves] || [llength $shift_touched]} {
   global_route -start_incremental
 
   # The new leaf nets are made inside the incremental window and typed CLOCK only after detailed
@@ -155,8 +159,8 @@ if {$setup < 0 || $hold < $hold_goal || [dict size $slow_leaves] || [llength $sh
   }
 
   repair_design
-  if {$setup < 0} {
-    repair_timing -setup -setup_margin 5
+  if {$setup < $setup_goal} {
+    repair_timing -setup -setup_margin $setup_goal
   }
   repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 

@@ -7,6 +7,25 @@ synth = "build/dpd_tx/1_synth.v"
 odb = "build/dpd_tx/6_final.odb"
 gds = "build/dpd_tx/6_final.gds"
 
+# RELEASE 1.2 TARGETS
+# Recovery of area against release 1.1 (Release 1.2 in the plan): 1.1 had 76,228 cells after
+# synthesis, 86,513 placed cells and 12,067 um2 of standard cells, and +28.0 ps of setup at SS.
+[[goal]]
+figure = "synth_cells"
+max = 72000
+
+[[goal]]
+figure = "placed_cells"
+max = 79000
+
+[[goal]]
+figure = "cell_area_um2"
+max = 11200
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.027964
+
 # MODES
 [[mode]]
 name = "func"
