@@ -264,6 +264,13 @@ reason is the 1.1 function, which 1.2 implements again from RTL (Interface, Lane
 the netlist, so that the outline, the pins and the abstract stay those of 1.1. The stage fails if
 a netlist would fill more than 52% of that outline.
 
+A fifth change, in 1.2, declares two register arrays packed: the modulator's ``slot`` buffer in
+``dpd_submodulator`` and ``active_flight`` in ``dpd_adaptation``. The function is the same. Read
+as unpacked arrays they became memories in synthesis, which widened them into rows of four words
+whose flops took the names of other RTL registers (``slot[1][3]`` held the RTL's ``slot[4][3]``),
+and the sign-off RTL comparison of the first routed 1.2 database failed on 1,264 registers (runs:
+First routed builds of release 1.2).
+
 The regions follow the data flow. The gain tables sit in the top-left between the predistorter
 and the adaptation, in facing pairs across channels that hold the table-port logic. The capture
 region takes the top-right under the observation pins, with the four feedback macros in a row and

@@ -66,17 +66,6 @@ techmap -map flow/keep_flop.v w:* a:keep %i %ci1
 select -assert-none w:* a:keep %i %ci1 {t:$_*DFF*} %i
 yosys rename -wire w:* a:keep %i %ci1 t:DFF* %i
 
-# REGISTER ARRAYS
-# Arrays such as the modulator's slot buffer are read as memories. Generic synthesis widened them
-# into rows of four words, whose flops took names like slot[1][3] for the RTL's slot[4][3], and the
-# sign-off RTL comparison then paired the wrong registers. They are mapped to flops word by word
-# first, so that every flop keeps its RTL name.
-yosys proc
-yosys flatten
-memory_collect
-memory_map
-opt_clean
-
 # GENERIC SYNTHESIS
 # The stock adder map and ABC's generic pass give slow adders at this size, so both are left out.
 synth -top $design -flatten -noabc -run :fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v

@@ -295,7 +295,7 @@ module dpd_adaptation
   logic [7:0]  planned_addr [3];                // idx(y(j - m)) for window j
   logic [2:0]  active_pending;
   logic [2:0]  active_issued;
-  logic [2:0]  active_flight [3];               // cycles 1..3 after an active request
+  logic [2:0][2:0] active_flight;               // cycles 1..3 after an active request, packed
   logic [31:0] active_rdata [3];
   logic [31:0] shadow_rdata [3];
   logic [31:0] active_early [3];

@@ -20,7 +20,7 @@ module dpd_submodulator
   localparam int HALF_W = INTERP_W - 1;                      // the loop takes u >>> 1 only
 
   logic [GROUPS-1:0]   write_group;
-  logic [HALF_W-1:0]   slot [DEPTH];
+  logic [DEPTH-1:0][HALF_W-1:0] slot;               // packed, so that synthesis infers no memory
   logic                primed;
   logic [HALF_W-1:0]   half_sample;
   logic                decision;

@@ -215,3 +215,21 @@ stage, and area is the standard-cell area. A dash means that the stage was not r
      - -
      - -
      - -
+   * - first-routed-1.2 (r12)
+     - 0bbd15d RTL, clock stage of be6dc62 with numbered split buffers
+     - sign-off: 26 passed; ``rtl`` (widened register arrays) and ``goals`` (setup) failed
+     - +21.1
+     - 0.0
+     - +10.0
+     - 0
+     - 0
+     - 10,159
+   * - first-routed-1.2 (r12b)
+     - a173380
+     - sign-off: 27 passed; ``rtl`` failed as on r12, ``rebuilt`` on the 1.1 views
+     - +32.7
+     - 0.0
+     - +8.8
+     - 0
+     - 0
+     - 10,164

@@ -6,7 +6,7 @@ import sys
 import odb
 
 MODES = ("func", "shift")
-CORNERS = ("SS", "FF")
+CORNERS = ("SS", "TT", "FF")
 ROUTING_LAYERS = [f"M{n}" for n in range(1, 10)]
 TOLERANCE_PS = 2.0
 

@@ -16,7 +16,7 @@ if [ ! -f "$database" ]; then
 fi
 
 # OWN TIMING
-# One OpenROAD session a corner and mode, two at a time. A folder of figures from an earlier run on
+# One OpenROAD session a corner and mode, three at a time. A folder of figures from an earlier run on
 # the same database may be given instead.
 if [ -z "$timing" ]; then
   timing=$work/timing
@@ -25,7 +25,7 @@ if [ -z "$timing" ]; then
   status=0
   for mode in func shift; do
     sessions=()
-    for corner in SS FF; do
+    for corner in SS TT FF; do
       BUILD=$work DATABASE=$database CORNER=$corner MODE=$mode OUTPUT=$timing/timing_${mode}_$corner.txt \
         openroad -no_init -exit -threads 4 scripts/view_timing.tcl > "$work/timing_${mode}_$corner.log" 2>&1 &
       sessions+=($!)
