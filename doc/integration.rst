@@ -281,6 +281,30 @@ figures below are those of that run and of the checkout's build alike.
   netlist.
 - The power figures of 1.0 hold for 1.1 within 0.1 mW (105.42 against 105.41 mW).
 
+Release 1.2
+-----------
+
+Release 1.2 is a new implementation of 1.1's function and register map. It is not yet signed off
+(README, Release 1.2). The figures below come from the build of aacfc97 (runs: Build of release
+1.2 at aacfc97), whose views are those in views/.
+
+- The LEF abstract is equal to 1.1's byte for byte: the outline, the pins, the pin order, the
+  supply straps and the keep-out do not change, and the chip keeps its floorplan.
+- GDS, the netlists, the SPEF and the Liberty models change. The models' area is 14,722 um² against
+  1.1's 16,605 um², and port capacitances and arc values move: ``bb_ready``'s clock to output, for
+  example, reads 341.0 ps at FF against 334.5 ps. The chip must time with the 1.2 models.
+- The SDC views name other reference pins for the port budgets (for example
+  ``u_modulator.g_unit[4].u_submodulator.u_loop.first_partial[5]`` for the baseband ports), with the
+  same budgets.
+- The scan chains are stitched by clock leaf: the core chains hold 804 or 805 flops, ``clk_obs``'s
+  94 and ``clk_ring``'s 231 (11,587 flops). The test program must take the chains' lengths, order and
+  polarity from the 1.2 netlist.
+- Power at SS over the workload is 100.4 mW (72.7 mW in the SRAMs), against 105.4 mW. Standard
+  cells take 26.55 mW at full load and 1.92 mW in the receive slot (7.23%). IR drop is 1.51%.
+- Hold at FF keeps +10.4 ps in the functional mode and +10.0 ps in the shift mode, more than 6 ps
+  beyond the uncertainty. clk_core insertion is 314.0 ps at SS and 208.3 ps at FF, 24 and 12 ps
+  later than 1.1's, which the models' insertion-delay arcs carry.
+
 Timing models against the block
 -------------------------------
 
@@ -496,7 +520,8 @@ Known limitations
   load. At other loads the clock-to-output tables keep the slope of the underated model, worked
   out as about 2.4 ps optimistic at 23 fF at SS and not checked. The insertion-delay arcs
   carry no derate.
-- The TT models are written but not compared with the block's own timing.
+- The TT models of 1.0 and 1.1 were not compared with the block's own timing. Those of 1.2 are
+  (``make view-check``, SS, TT and FF).
 - dpd_tx has not been timed flat in a top. The 6 ps of hold left beyond the uncertainty rests on
   figures measured on another block (Clocks and port budgets).
 - The power in the scan shift mode is estimated without vectors, with every scan flop's output

@@ -264,8 +264,10 @@ reason is the 1.1 function, which 1.2 implements again from RTL (Interface, Lane
 the netlist, so that the outline, the pins and the abstract stay those of 1.1. The stage fails if
 a netlist would fill more than 52% of that outline.
 
-A fifth change, in 1.2, declares two register arrays packed: the modulator's ``slot`` buffer in
-``dpd_submodulator`` and ``active_flight`` in ``dpd_adaptation``. The function is the same. Read
+A fifth change, in 1.2, declares two register arrays without an unpacked dimension: the
+modulator's ``slot`` buffer in ``dpd_submodulator`` is packed, and ``active_flight`` in
+``dpd_adaptation`` is one 9-bit vector (Icarus rejected a packed two-dimensional select in the
+four-state reset simulation). The function is the same. Read
 as unpacked arrays they became memories in synthesis, which widened them into rows of four words
 whose flops took the names of other RTL registers (``slot[1][3]`` held the RTL's ``slot[4][3]``),
 and the sign-off RTL comparison of the first routed 1.2 database failed on 1,264 registers (runs:
@@ -989,9 +991,12 @@ The ICG's setup and hold checks on ENA are timed against its own CLK pin. A loca
 hangs from the regional tree above the leaves, and its bank's flops come one gate delay and one
 small tree later, at the same insertion as every other flop. An enable path starts at a leaf flop
 and ends at that earlier pin, so it loses this difference, about 100 ps at SS, at setup and gains it
-at hold. With at most four levels of logic the setup slack at SS is expected above 400 ps, against
-more than 530 ps for the regional gates. The difference scales with insertion, so at FF it gives
-the hold check about 68 ps of margin before any logic is counted. The regional gates keep their rule
+at hold. The difference scales with insertion, so at FF it gives the hold check about 68 ps of
+margin before any logic is counted. On the routed 1.2 database (runs: Build of release 1.2 at
+aacfc97) the local gates meet setup at SS by 61.1 ps at the worst, on the controller's capture
+abandon gate, whose enable comes through the controller's request logic, and by 258.7 ps or more
+outside the controller. They meet hold at FF by 72.0 ps or more. The regional gates meet setup by
+491.7 ps and hold by 102.6 ps. The regional gates keep their rule
 of a register with no logic between: the requirement that gate enables come from the central
 controller as one-cycle registered paths is read as the rule of the regional gates, and the local
 gates are clock gating below the taps (review finding T12). The gate report must list the local gates apart from the five regional ones, with

@@ -295,7 +295,7 @@ module dpd_adaptation
   logic [7:0]  planned_addr [3];                // idx(y(j - m)) for window j
   logic [2:0]  active_pending;
   logic [2:0]  active_issued;
-  logic [2:0][2:0] active_flight;               // cycles 1..3 after an active request, packed
+  logic [8:0]  active_flight;                   // cycles 1..3 after an active request, 3m+2:3m for tap m
   logic [31:0] active_rdata [3];
   logic [31:0] shadow_rdata [3];
   logic [31:0] active_early [3];
@@ -342,13 +342,11 @@ module dpd_adaptation
     if (!rst_n) begin
       active_pending <= '0;
       active_issued <= '0;
-      for (int m = 0; m < 3; m++) begin
-        active_flight[m] <= '0;
-      end
+      active_flight <= '0;
     end else begin
       for (int m = 0; m < 3; m++) begin
         active_pending[m] <= !refresh_run && active_planned[m] && !active_allowed[m];
-        active_flight[m] <= {active_flight[m][1:0], active_issued[m]};
+        active_flight[3*m +: 3] <= {active_flight[3*m +: 2], active_issued[m]};
       end
       active_issued <= active_req;
     end
@@ -360,7 +358,7 @@ module dpd_adaptation
 
     dpd_clock_gate u_gate_early (
       .clk         (clk),
-      .enable      (phase_hit[phase_of(OFFSET_EARLY)] && active_flight[m][2]),
+      .enable      (phase_hit[phase_of(OFFSET_EARLY)] && active_flight[3*m+2]),
       .test_enable (test_mode),
       .gclk        (clk_early)
     );
@@ -383,7 +381,7 @@ module dpd_adaptation
 
   always_ff @(posedge clk_gain) begin
     for (int m = 0; m < 3; m++) begin
-      gain[m] <= active_flight[m][2] ? active_rdata[m] : active_early[m];
+      gain[m] <= active_flight[3*m+2] ? active_rdata[m] : active_early[m];
     end
   end
 
@@ -406,7 +404,7 @@ module dpd_adaptation
         if (active_req[m]) begin
           refresh_read_count[m] <= refresh_read_count[m] + 9'd1;
         end
-        if (active_flight[m][2]) begin
+        if (active_flight[3*m+2]) begin
           refresh_write_count[m] <= refresh_write_count[m] + 9'd1;
         end
       end
@@ -637,7 +635,7 @@ module dpd_adaptation
         .update_load  (phase_hit[phase_of(GRADIENT + STEP_UPDATE)]),
         .match        (match),
         .shadow_rdata (shadow_rdata[tap]),
-        .refresh_load (refresh_run && active_flight[tap][2]),
+        .refresh_load (refresh_run && active_flight[3*tap+2]),
         .refresh_data (active_rdata[tap]),
         .wdata        (wdata)
       );
@@ -650,7 +648,7 @@ module dpd_adaptation
         write = 1'b0;
         address = index_history[READ_INDEX];
         if (refresh_run) begin
-          request = active_flight[tap][2];
+          request = active_flight[3*tap+2];
           write = 1'b1;
           address = refresh_write_count[tap][7:0];
         end else if (read_slot) begin

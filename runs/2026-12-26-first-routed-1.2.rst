@@ -106,7 +106,8 @@ alike and passed the check; why the check paired those correctly was not traced.
   synthesis. The names came out right, and the netlist had 63,386 cells, but the arrays lost the
   optimisation of the memory passes. Before repair the placement read -99.7 ps (r12's placement
   -28.0 ps), on the interpolator's CIC rounding registers and the lag multiplier, and after the
-  clock stage's repair -0.8 ps against r12's +34.9 ps. The change was taken back.
+  clock stage's repair -0.8 ps against r12's +34.9 ps. Global routing then read -33.7 ps after
+  three repair rounds, and the run was stopped there. The change was taken back.
 - r14: the two arrays that were widened, ``slot`` in ``dpd_submodulator`` and ``active_flight`` in
   ``dpd_adaptation``, are declared packed, so synthesis infers no memory for them and every other
   array is synthesised as before. The function is the same (14 of 14 bench runs under the sign-off

@@ -233,3 +233,21 @@ stage, and area is the standard-cell area. A dash means that the stage was not r
      - 0
      - 0
      - 10,164
+   * - first-routed-1.2 (r13)
+     - 1da3b0b
+     - global route, stopped: register arrays mapped word by word before generic synthesis
+     - -33.7 (global route)
+     - -
+     - +11.5
+     - 0
+     - -
+     - -
+   * - build-1.2
+     - aacfc97
+     - ``make signoff SIGNOFF_FLAGS=--record`` in the checkout: 27 passed, ``rtl`` failed (232 registers), ``rebuilt`` on 1.1's views; every own check but the reset simulation passed
+     - +30.6
+     - 0.0
+     - +10.0 (shift, FF)
+     - 0
+     - 0
+     - 10,183

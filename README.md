@@ -15,9 +15,11 @@ predistorter green, interpolator yellow, modulator cyan, capture magenta, adapta
 dark green, ring node purple, ingress blue. The routed picture with the supply straps is
 doc/layout_final.png (`make picture-final`).
 
-**Status: release 1.1 stands at 4662665 and release 1.0 at 875fe40. main holds 1.1's function in
-its sources and builds release 1.2, a new implementation with less area and power and the same
-abstract, which is in progress (Release 1.2 below).**
+**Status: release 1.1 stands at 4662665 and release 1.0 at 875fe40. main builds release 1.2, a
+new implementation of 1.1's function with the same abstract. Built at aacfc97, it meets every area,
+power and hold target of 1.2 and every timing and clock target of 1.1, but the sign-off command's
+RTL comparison fails on 232 registers, so 1.2 is not signed off and not released (Release 1.2
+below).**
 
 Release 1.0: `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of 875fe40, with build/ linked
 to an empty folder, rebuilt the design from RTL to GDS in 88 minutes and gave SIGNOFF PASS with 30
@@ -112,9 +114,8 @@ Closed:
 
 Open, and noticed but left alone:
 
-- The `clk_ring` port now drives only its entry buffer, but that buffer drives the same 110 um of
-  wire to the root buffer, whose input sees 127.6 ps at SS. No limit applies there, and a repeater
-  was not tried.
+- In 1.0 and 1.1 the `clk_ring` entry buffer drives 110 um of wire to the root buffer, whose input
+  sees 127.6 ps at SS. The 1.2 clock stage repeats that wire every 60 um or less.
 - The router of 1.0's timing ECO stage (flow/eco.tcl) stopped on a pin without access (DRT-1231) on a
   flop that the round did not touch, and make ran the stage a second time. The cause was traced
   since: the scan enable wire had been saved in two pieces that meet inside the pin on the edge of
@@ -135,57 +136,79 @@ Open, and noticed but left alone:
 - The power in the scan-shift mode is an estimate without vectors (runs: Scan-shift power), the
   TT timing models are not compared with the block's own timing, and no mirrored instance has
   been placed or checked (Integration notes, Known limitations).
-- `runs/signoff.csv` is written by `signoff run --record` and holds the figures of the closure run
-  (dpd_tx) and of the checkout's ECO run (dpd_tx-eco); each release run matched them (23 of 23).
+- `runs/signoff.csv` is written by `signoff run --record`. It now holds the figures of the 1.2
+  build at aacfc97; those of 1.0 and 1.1 are in the file at their release commits, and each release
+  run matched them (23 of 23).
 
 ## Releases
 
-### 1.2 (in progress)
+### 1.2 (built, not signed off)
 
 Release 1.2 implements 1.1's function and register map again from RTL, with the same outline, pins
 and pin order, so that the chip swaps GDS, netlist and models and keeps its floorplan. The 1.1
-change was taken into the sources as a change after freeze (Floorplan in the plan): the patches of
-1.1 are applied to rtl/, model/, tb/ and tests/, the bench runs `+test=invert` too, and the ECO
-machinery left main. The testbench and its vectors are now the specification's locked 1.1 bench.
-The floorplan stage keeps the frozen height of 144.720 um instead of recomputing the outline from
-the netlist, and fails if the netlist would fill more than 52% of it.
+change was taken into the sources as a change after freeze (Floorplan in the plan), and the
+testbench and its vectors are the specification's locked 1.1 bench. The floorplan stage keeps the
+frozen height of 144.720 um.
 
-What has landed for 1.2, each with its run record:
+The changes, each with its run record: three-product Booth multipliers, a squarer in the energy and
+index units and a leaner lag multiplier (runs: Multipliers of release 1.2); 50 local clock gates on
+register banks below the regional gates, each with its own subtree joined high in its region's tree
+(Register bank clock gates in the plan); scan chains stitched again by clock leaf after the tree and
+hold repaired with delay cells (runs: Scan order by clock leaf and hold repair with delay cells);
+clock feeds for the SRAMs beside the leaf's parent; repeaters on the `clk_ring` entry; the timing ECO
+stage routing in one session (runs: Lost pin access in the timing ECO stage); and the slot buffer and
+`active_flight` declared packed, because synthesis had widened them as memories into flops named
+after other RTL registers (runs: First routed builds of release 1.2).
 
-- The breakdown of 1.1's power and area at SS over the workload activity, which the targets below
-  start from (`make breakdown`, runs: Baseline of release 1.1 for power and area).
-- The Release 1.2 section of the plan, reviewed before the changes were built; its 14 findings
-  are rows T1 to T14 of the design review, each with its fix and the test or run that covers it.
-- The three-product Booth multiplier, a squarer in the energy and index units and a leaner lag
-  multiplier (runs: Multipliers of release 1.2), and 50 local clock gates on register banks
-  below the regional gates (Register bank clock gates in the plan). The locked testbench passes
-  (14 of 14 under the sign-off command), and `make lockstep` runs every bench run with the 1.2
-  RTL beside the RTL of f031ea6 and finds every output equal in every cycle (9 of 9 runs).
-- The timing ECO stage now routes in one session (runs: Lost pin access in the timing ECO stage).
-- The clock stage stitches the chains again by clock leaf and repairs hold with delay cells. On the
-  placement of f031ea6 it cut the hold buffers at the clock stage from 6,306 to 1,236, 697 of them on
-  scan inputs against the target of 400 (runs: Scan order by clock leaf and hold repair with delay
-  cells). It has not yet run with the local gates or been routed in detail.
-- The clock stage builds a tree below each local gate and joins its clock pin high in its region's
-  tree (review finding T1). In a clock-stage run on the 1.2 placement, with the stage as it stood
-  before the scan-order change, clk_core insertion was 312.6 ps SS and 207.5 ps FF and skew 59.8 ps
-  and 43.3 ps on the placement estimate, every gating check positive, setup +34.9 ps after the
-  stage's repairs. The stage as committed, with both changes together, has not been run yet.
+The figures below come from `make signoff SIGNOFF_FLAGS=--record` in the checkout at aacfc97 (runs:
+Build of release 1.2 at aacfc97), whose committed views and `runs/signoff.csv` come from that run.
+Its sign-off verdict was SIGNOFF FAIL with 27 checks passed: `rtl` failed on 232 registers, and
+`rebuilt` on the 1.1 views that views/ still held (9 of 9 after `make views-commit`). The RTL after
+aacfc97 differs only in `active_flight`, which is now one 9-bit vector, because Icarus rejected the
+packed two-dimensional select in the four-state reset simulation; that RTL has not been through the
+flow.
 
-| figure | 1.1 | 1.2 target | 1.2 so far | from |
-|---|---|---|---|---|
-| cells after synthesis | 76,228 | 72,000 or fewer | 64,198 | `make synth` of 0bbd15d |
-| placed cells | 86,513 | 79,000 or fewer | not yet built to the end | |
-| standard-cell area | 12,067 um² | 11,200 um² or less | not yet built to the end | |
-| hold buffers, all classes | 6,010 | 1,500 or fewer | not yet built to the end | |
-| hold buffers on scan inputs | 4,256 | 400 or fewer | not yet built to the end | |
-| standard-cell power, full load, SS | 31.21 mW | 28.1 mW or less | not yet measured; 2.8 mW estimated for the gates | `make rxslot-power` |
+| figure | 1.1 | 1.2 target | 1.2 at aacfc97 | from | state |
+|---|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS, 31 passed | SIGNOFF PASS with `--release` | SIGNOFF FAIL, 27 passed; `rtl` failed | `signoff run` | open |
+| cells after synthesis | 76,228 | 72,000 or fewer | 63,981 | `signoff run`, goal | met |
+| placed cells | 86,513 | 79,000 or fewer | 66,734 | `signoff run`, goal | met |
+| standard-cell area | 12,067 um² | 11,200 um² or less | 10,183 um² | `signoff run`, goal | met |
+| hold buffers, all classes | 6,010 | 1,500 or fewer | 1,036 | `make hold-buffers` | met |
+| hold buffers on scan inputs | 4,256 | 400 or fewer | 349 (446 on SRAM inputs) | `make hold-buffers` | met |
+| standard-cell power, full load, SS | 31.21 mW | 28.1 mW or less | 26.55 mW | `make rxslot-power` | met |
+| receive-slot power | 7.06% | 15% or less | 7.23% (1.92 mW) | `make rxslot-power` | met |
+| setup at SS | +28.0 ps func, +155.4 ps shift | +28.0 ps or more | +30.6 ps func, +94.5 ps shift | `signoff run`, goal | met |
+| hold at FF | +10.5 ps func, +7.9 ps shift | 6 ps beyond the uncertainty | +10.4 ps func, +10.0 ps shift | `signoff run` | met |
+| clock-pin slew at TT | 44.8 ps | 60 ps or less | 42.1 ps | `signoff run` | met |
+| clk_core insertion, SS and FF | 290.5, 196.6 ps | 350 ps or less | 314.0, 208.3 ps | `make clock-report` | met |
+| clk_core skew, SS and FF | 50.4, 37.8 ps | 80 ps or less | 74.5, 51.6 ps | `make clock-report` | met |
+| regional gate outputs | 4.5 ps SS, 8.8 ps FF | within 25 ps | 7.5 ps SS, 9.4 ps FF (9.9 and 12.0 with the controller leg) | `make clock-report` | met |
+| clk_obs insertion and skew, SS | 138.1, 25.0 ps | 350, 80 ps | 136.3, 11.6 ps | `make clock-report` | met |
+| SLVT share | 9.68% | 35% or less | 9.18% | `make area-report` | met |
+| static IR drop | 1.52% | 3% or less | 1.51% | `signoff run` | met |
+| coverage, lines and branches | 99.4%, 98.6% | 90% | 99.4%, 98.3% | `signoff run` | met |
+| mutants, all and control | 100%, 100% | 85%, 70% | 96.7%, 95.0% (two survivors) | `signoff run` | met |
+| scan chains | 16 of 16, 12,062 flops | 16, one clock each | 16 of 16, 11,587 flops | `make scan-shift` | met |
+| LEF | 1.1's | equal to 1.1's byte for byte | equal | `cmp`, `rebuilt` | met |
+| timing models against the block | SS and FF within 0.64 ps | SS, TT and FF | 1,320 arcs at SS, TT and FF within the 2 ps tolerance | `make view-check` | met |
+| four-state reset simulation | no output unknown | no output unknown | failed to compile at aacfc97 (Icarus); passes with the RTL after it | `make reset-x` | met after aacfc97 |
 
-Open for 1.2: a run of the merged clock stage and the routing of 1.2 (review finding T1), the derated-margin chain
-order and the remaining scan and SRAM hold buffers (T2, T3), the routed clk_ring slew, the measured power, the views and the release
-run. Until the clock stage carries the local gates, `make signoff` on main stops in the shift-mode
-hold session, where the local gates drive their banks with no tree below them (runs: First clock
-stage with the local gates).
+Open for 1.2:
+
+- `rtl` fails on 232 registers: `u_adaptation.z_sample` (behind the local gate
+  `u_gate_reference`), three valid flags that synthesis merged with the request registers, and
+  registers that differ only through others without a partner, among them the modulator's top slot,
+  which synthesis keeps once for nine units. A simulation of the synthesised netlist beside the RTL
+  with the registers paired by function found no difference in two bench runs, and gatesim passes;
+  the check's verdict was not settled, so the design is not signed off.
+- The RTL after aacfc97 (the 9-bit `active_flight`) has not been built; the release run will build
+  it.
+- Inner clock-tree pins reach 81.9 ps at SS, about 70 ps at TT, over the 60 ps that review finding
+  T13 asks of every clock pin (sign-off holds the register clock pins, 42.1 ps at TT).
+- The derated-margin chain order of review finding T2 was not built; the scan target is met
+  without it.
+- The release run in a fresh clone has not been made.
 
 ### Rebuilding 1.0 and 1.1
 
@@ -260,7 +283,7 @@ fold.
 | tests/ | unit tests (tests/units/), the reset and scan benches, testbench vectors and failing cases (tests/cases/) |
 | constraints/ | SDC for the functional and scan-shift modes |
 | flow/ | the Tcl flow, one script a stage, and the hand-off views |
-| views/ | the committed text views (LEF, Liberty, SDC), written by `make views`; 1.1's until 1.2's are built |
+| views/ | the committed text views (LEF, Liberty, SDC), written by `make views`; 1.2's, from the build of aacfc97 |
 | scripts/ | CI, `make signoff`, and the project's own checks |
 | signoff/ | the sign-off configuration, the specification's locked limits and the pending list |
 | doc/ | the specification (plan.rst), interface, design review and integration notes |
