@@ -99,7 +99,7 @@ Closed:
   block's own timing at SS and FF and the LEF with the database (Integration notes).
 - CI runs the function checks with coverage and mutants, the unit tests, the reset simulations,
   the flow to placement with `signoff --early`, the floorplan check and the area report, each with
-  its failing case (19 steps, 20 minutes in a fresh clone of fd25a43).
+  its failing case (19 steps, 19 passed in a fresh clone of d285007 with an empty HOME, about 15 minutes of steps).
 - Version 1.1 (runs: ECO 1.1), as it stands at 4662665: the lane inversion is a patch set in eco/ that `make eco-source`
   applies to a copy of the sources, with its own bench run, unit tests, coverage and mutants, and
   an ECO stage (eco/ser_invert.tcl) on the final 1.0 database that adds 19 cells, moves none and
