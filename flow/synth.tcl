@@ -68,10 +68,36 @@ yosys rename -wire w:* a:keep %i %ci1 t:DFF* %i
 
 # GENERIC SYNTHESIS
 # The stock adder map and ABC's generic pass give slow adders at this size, so both are left out.
-synth -top $design -flatten -noabc -run :fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-synth -top $design -noabc -run fine: -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+# These are the steps of Yosys's synth script, with -keepdc on every opt, so that registers of equal
+# next state stay apart (opt_merge -keepdc leaves flops whose initial value is a don't-care), as in the
+# RTL. Merged copies (a valid flag and the request register beside it, the top slot of nine modulator
+# units, equal state bits after FSM recoding) have no partner in the RTL, and with the restructured
+# multipliers left to random cycles the sign-off RTL comparison failed on 232 registers downstream
+# of them; without the merges it passes, for about 1,750 more cells after synthesis (runs: Register
+# merges and the RTL comparison).
+yosys hierarchy -check -top $design
+yosys proc
+yosys flatten
+yosys opt_expr -keepdc
+yosys opt_clean
+yosys opt -nodffe -nosdff -keepdc
+yosys fsm
+yosys opt -keepdc
+yosys wreduce
+yosys peepopt
+yosys opt_clean
+yosys alumacc
+yosys share
+yosys opt -keepdc
+yosys memory -nomap
+yosys opt_clean
+yosys opt -fast -full -keepdc
+yosys memory_map
+yosys opt -full -keepdc
+yosys techmap -map +/techmap.v -map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+yosys opt -fast -keepdc
 chformal -remove
-opt -purge
+opt -purge -keepdc
 
 # Registers take the names of their outputs, so that equivalence and scan find them.
 splitnets
@@ -79,7 +105,7 @@ yosys rename -wire {t:$_*DFF*}
 
 # MAPPING
 dfflibmap -liberty $flop_lib {*}$dont_use_args
-opt
+opt -keepdc
 
 setundef -zero
 
