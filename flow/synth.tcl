@@ -67,37 +67,70 @@ select -assert-none w:* a:keep %i %ci1 {t:$_*DFF*} %i
 yosys rename -wire w:* a:keep %i %ci1 t:DFF* %i
 
 # GENERIC SYNTHESIS
-# The stock adder map and ABC's generic pass give slow adders at this size, so both are left out.
-# These are the steps of Yosys's synth script, with -keepdc on every opt, so that registers of equal
-# next state stay apart (opt_merge -keepdc leaves flops whose initial value is a don't-care), as in the
-# RTL. Merged copies (a valid flag and the request register beside it, the top slot of nine modulator
-# units, equal state bits after FSM recoding) have no partner in the RTL, and with the restructured
-# multipliers left to random cycles the sign-off RTL comparison failed on 232 registers downstream
-# of them; without the merges it passes, for about 1,750 more cells after synthesis (runs: Register
+# The steps of Yosys's synth script, with two changes. The stock adder map and ABC's generic pass give
+# slow adders at this size, so both are left out. And every opt is opt_keep_registers below, which is
+# Yosys's opt with opt_merge -keepdc: registers of equal next state stay apart, as in the RTL. Merged
+# copies (a valid flag and the request register beside it, the top slot of nine modulator units,
+# equal state bits after FSM recoding) have no partner in the RTL, and with the restructured
+# multipliers resting on random cycles the sign-off RTL comparison failed on 232 registers downstream
+# of them. Without the merges it passes, for about 560 more cells after synthesis (runs: Register
 # merges and the RTL comparison).
+
+# Yosys's opt and opt -fast, with a fixed four rounds in place of "until nothing changes", and
+# opt_merge told to keep flops whose initial value is a don't-care (all of them here) apart.
+proc opt_keep_registers {args} {
+  set full [expr {"-full" in $args}]
+  set expr_args [expr {$full ? {-mux_undef -mux_bool -undriven -fine} : {}}]
+  set reduce_args [expr {$full ? {-fine -full} : {}}]
+  set dff_args [lsearch -all -inline -glob $args -no*]
+  set clean_args [expr {"-purge" in $args ? {-purge} : {}}]
+  if {"-fast" in $args} {
+    for {set round 0} {$round < 4} {incr round} {
+      yosys opt_expr {*}$expr_args
+      yosys opt_merge -keepdc
+      yosys opt_dff {*}$dff_args
+      yosys opt_clean {*}$clean_args
+    }
+  } else {
+    yosys opt_expr {*}$expr_args
+    yosys opt_merge -nomux -keepdc
+    for {set round 0} {$round < 4} {incr round} {
+      yosys opt_muxtree
+      yosys opt_reduce {*}$reduce_args
+      yosys opt_merge -keepdc
+      if {$full} {
+        yosys opt_share
+      }
+      yosys opt_dff {*}$dff_args
+      yosys opt_clean {*}$clean_args
+      yosys opt_expr {*}$expr_args
+    }
+  }
+}
+
 yosys hierarchy -check -top $design
 yosys proc
 yosys flatten
-yosys opt_expr -keepdc
+yosys opt_expr
 yosys opt_clean
-yosys opt -nodffe -nosdff -keepdc
+opt_keep_registers -nodffe -nosdff
 yosys fsm
-yosys opt -keepdc
+opt_keep_registers
 yosys wreduce
 yosys peepopt
 yosys opt_clean
 yosys alumacc
 yosys share
-yosys opt -keepdc
+opt_keep_registers
 yosys memory -nomap
 yosys opt_clean
-yosys opt -fast -full -keepdc
+opt_keep_registers -fast -full
 yosys memory_map
-yosys opt -full -keepdc
+opt_keep_registers -full
 yosys techmap -map +/techmap.v -map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-yosys opt -fast -keepdc
+opt_keep_registers -fast
 chformal -remove
-opt -purge -keepdc
+opt_keep_registers -purge
 
 # Registers take the names of their outputs, so that equivalence and scan find them.
 splitnets
@@ -105,7 +138,7 @@ yosys rename -wire {t:$_*DFF*}
 
 # MAPPING
 dfflibmap -liberty $flop_lib {*}$dont_use_args
-opt -keepdc
+opt_keep_registers
 
 setundef -zero
 
