@@ -80,7 +80,7 @@ reason = "scan chains are stitched after placement and the RTL ties scan_out low
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["cap_req", "cr_ack", "fb_ack", "fb_idle", "rc_req", "u_controller.u_slot_sequencer.gate_obs_qDFFHQNx1_ASAP7_75t_L"]
+from = ["fb_req", "cr_ack", "fb_ack", "fb_idle", "rc_req", "u_controller.u_slot_sequencer.gate_obs_qDFFHQNx1_ASAP7_75t_L"]
 reason = "level request and acknowledge of the feedback capture and the ring access, and the obs gate enable, each into a dpd_sync chain"
 
 [[crossing]]
