@@ -9,6 +9,73 @@ read_corner_libraries {slow SS fast FF}
 set_dont_use $dont_use
 set_wire_parasitics
 
+# LAST SETUP REPAIR
+# The ECO stage's repair_timing judges setup on its own estimates of the nets that it changes. On
+# the build of 8fcd0fe it stopped at +32.6 ps by its count, while the extraction of its routed
+# result read +18.4 ps, and sign-off +18.6 ps (bb_valid to u_ingress.entry_0, through a shared
+# BUFx24 to 64 flops). Here that extraction is read at both corners, and while the worst setup at SS
+# is under the goal, the cells of the worst path take the SLVT flavour of the same cell, which has
+# the same footprint and pins: no wire changes. A swap that takes the worst hold at FF under its goal
+# is undone. The swaps are listed in reports/6_setup_swaps.txt.
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/5_eco.spef
+}
+set ::clock_tree_built 1
+read_constraints constraints/${design}_func.sdc
+set_propagated_clock [all_clocks]
+
+set setup_goal 30.0
+set hold_goal 8.0
+proc worst_slack_ps {side} {
+  return [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+}
+proc swap_to {inst name} {
+  set target [[ord::get_db] findMaster $name]
+  if {$target eq "NULL"} {
+    error "finish: no cell $name"
+  }
+  $inst swapMaster $target
+}
+set swap_file [open $reports/6_setup_swaps.txt w]
+set tried {}
+set swaps 0
+set setup [worst_slack_ps max]
+set hold [worst_slack_ps min]
+puts $swap_file [format "before: worst setup %.1f ps, worst hold %.1f ps" $setup $hold]
+while {$setup < $setup_goal} {
+  set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
+  set swapped 0
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set old [[$inst getMaster] getName]
+    if {[$inst getName] in $tried || [[$inst getMaster] isSequential]
+        || ![regexp {^(.*_ASAP7_75t_)(L|R)$} $old -> stem]} continue
+    lappend tried [$inst getName]
+    swap_to $inst ${stem}SL
+    set hold_now [worst_slack_ps min]
+    if {$hold_now < $hold_goal} {
+      swap_to $inst $old
+      puts $swap_file [format "kept %s %s: hold would be %.1f ps" [$inst getName] $old $hold_now]
+      continue
+    }
+    incr swaps
+    set swapped 1
+    puts $swap_file [format "%s %s to %sSL: setup %.1f ps" [$inst getName] $old $stem [worst_slack_ps max]]
+    break
+  }
+  set setup [worst_slack_ps max]
+  if {!$swapped} {
+    puts $swap_file [format "no cell left to swap on the worst path, %s" [get_full_name [$path pin]]]
+    break
+  }
+}
+set hold [worst_slack_ps min]
+puts $swap_file [format "after %d swaps: worst setup %.1f ps, worst hold %.1f ps" $swaps $setup $hold]
+close $swap_file
+puts [format "finish: %d swaps to SLVT, worst setup %.1f ps, worst hold %.1f ps" $swaps $setup $hold]
+
 # FILL
 # Every row is filled with plain filler cells of each threshold flavour, since a gap takes the
 # implant of its neighbours. Decap cells would be placed under existing wires and can break their
@@ -57,7 +124,7 @@ exec klayout -zz \
   -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
 
 # FINAL TIMING
-# Extracted parasitics at both corners, against the constraints as read after the tree.
+# Extracted parasitics at both corners, against the constraints as read for the last setup repair.
 # Extraction annotates one corner only, so the SPEF is read back for each.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -65,9 +132,6 @@ write_spef $build/6_final.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build/6_final.spef
 }
-set ::clock_tree_built 1
-read_constraints constraints/${design}_func.sdc
-set_propagated_clock [all_clocks]
 set timing $reports/6_final_timing.txt
 report_tns > $timing
 report_wns >> $timing
