@@ -273,6 +273,15 @@ whose flops took the names of other RTL registers (``slot[1][3]`` held the RTL's
 and the sign-off RTL comparison of the first routed 1.2 database failed on 1,264 registers (runs:
 First routed builds of release 1.2).
 
+With the arrays packed it still failed on 232 registers, all after registers that synthesis had
+merged with another of equal next state (a valid flag with the request register beside it, the top
+slot of nine modulator units, a state bit after FSM recoding with the register that equals it).
+1.1 had the same merges and passed with every compare point proved; 1.2's restructured multipliers
+leave some points to random cycles, and there the merged copies fail. The synthesis script
+therefore runs the steps of Yosys's synth with ``opt_merge -keepdc`` in every opt, so that the
+netlist keeps the RTL's registers one for one, for about 560 more cells after synthesis. This is a
+flow change; the RTL is unchanged (runs: Register merges and the RTL comparison).
+
 The regions follow the data flow. The gain tables sit in the top-left between the predistorter
 and the adaptation, in facing pairs across channels that hold the table-port logic. The capture
 region takes the top-right under the observation pins, with the four feedback macros in a row and

@@ -251,3 +251,12 @@ stage, and area is the standard-cell area. A dash means that the stage was not r
      - 0
      - 0
      - 10,183
+   * - register-merges
+     - 8fcd0fe (experiments on df6f7fd's RTL)
+     - ``signoff run --only rtl`` on synthesised netlists: merged registers fail, unmerged pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 64,559 (cells after synthesis)
