@@ -215,9 +215,9 @@ power method. The rows below are its findings.
        subtree is built first, and each gate's clock pin is joined at the point of the regional tree whose
        arrival is the target less the gate and subtree delay. No regional root is padded towards a local tree.
      - Clock report with every local gate listed (clock-pin arrival, earliest and latest flop at SS and FF),
-       failing over 350 ps or 80 ps. On the routed 1.2 database: clk_core insertion 314.0 ps at SS and
-       208.3 ps at FF, skew 74.5 ps and 51.6 ps, over every flop and macro pin, the 50 local gates' banks
-       included (runs: Build of release 1.2 at aacfc97).
+       failing over 350 ps or 80 ps. On the routed 1.2 database: clk_core insertion 306.4 ps at SS and
+       203.5 ps at FF, skew 65.1 ps and 48.0 ps, over every flop and macro pin, the 50 local gates' banks
+       included (runs: Build of release 1.2 at 6848fe3).
    * - T2
      - The depth-first chain order rises at every subtree boundary (17.8 to 29.4 ps at the leg boundaries at FF
        in 1.1), runs earliest to latest inside a leaf, and judges links by early arrivals alone, while hold
@@ -229,8 +229,9 @@ power method. The rows below are its findings.
      - A per-link hold report on the clock-stage database before repair, ``make hold-buffers`` by class on the
        final database, sign-off hold in both modes at SS and FF. The chains are ordered by leaf and by
        early arrivals only; the derated-margin order and the per-link report were not built. On the routed
-       database 349 hold buffers serve scan inputs (target 400), and sign-off hold is +10.0 ps in the shift
-       mode at FF (runs: Build of release 1.2 at aacfc97). Open for the derated order.
+       database 430 hold buffers serve scan inputs, over the target of 400 (349 at aacfc97), 419 of the
+       buffered links inside one leaf, and sign-off hold is +10.3 ps in the shift mode at FF (runs: Build
+       of release 1.2 at 6848fe3). Open for the derated order and for the scan target.
    * - T3
      - The hold-buffer target does not add up: 1.1's classes other than scan inputs hold 929 + 325 + 500 =
        1,754 buffers, against the 1,100 that 1,500 less 400 leaves, and the SRAM inputs had no mechanism.
@@ -242,7 +243,8 @@ power method. The rows below are its findings.
        The macro clock feeds now leave the leaf's parent, so the macros are no longer clocked late; 446 buffers
        stay on SRAM inputs against 929, since covering the model's 50 ps hold would need the macro clocks 25 to
        35 ps ahead of their flops, about 85 ps of skew (runs: Scan order by clock leaf and hold repair with delay
-       cells). All classes come to 1,036 against the 1,500 target (runs: Build of release 1.2 at aacfc97).
+       cells). All classes come to 1,120 against the 1,500 target, 414 on SRAM inputs (runs: Build of
+       release 1.2 at 6848fe3).
    * - T4
      - The power target may not compare with the 1.1 figure: two figures of 1.1 are quoted (31.20 and 31.21
        mW), macro leakage could be counted as standard-cell leakage, zero-delay activity leaves out glitches,
@@ -254,8 +256,8 @@ power method. The rows below are its findings.
        rest of the saving is to come from the multipliers and the hold buffers, and the figure is measured, not
        estimated.
      - ``make rxslot-power`` and ``make breakdown`` on the 1.2 database (runs: Baseline of release 1.1 for
-       1.1): 26.55 mW at full load on the routed 1.2 database, against 31.21 mW (runs: Build of release 1.2 at
-       aacfc97).
+       1.1): 26.81 mW at full load on the routed 1.2 database, against 31.21 mW (runs: Build of release 1.2 at
+       6848fe3).
    * - T5
      - No test showed that the function is unchanged after the gating. An enable that misses one load condition
        only shows where that condition is exercised (the ring response decisions, the LOOP_DELAY write, the lag
@@ -288,7 +290,7 @@ power method. The rows below are its findings.
      - low
      - The figure is corrected in the plan.
      - Gate report with the local gates at SS and FF: on the routed 1.2 database the local gates' worst hold
-       at FF is 72.0 ps and their worst setup at SS 61.1 ps (runs: Build of release 1.2 at aacfc97).
+       at FF is 62.0 ps and their worst setup at SS 68.1 ps (runs: Build of release 1.2 at 6848fe3).
    * - T9
      - The multiplier widths were not specified. With 18-bit partial products negated in place, every operand
        at −32768 gives p_q = −2\ :sup:`31`. A 16-bit low part that drops its carry fails on random operands.
@@ -327,10 +329,10 @@ power method. The rows below are its findings.
      - low
      - One limit of 60 ps for every clock pin, as sign-off checks at TT, and the flow's own 45 ps leaf target
        at SS on the placement estimate.
-     - Sign-off clock slew; clock report. On the routed 1.2 database the register clock pins read 42.1 ps at
-       TT (sign-off) and 49.6 ps at SS. The widest clock-tree pin reads 81.9 ps at SS (a branch buffer of the
-       controller's tree), about 70 ps at TT by the sinks' ratio of TT to SS, over the 60 ps asked of every
-       clock pin. Open for the tree's inner pins.
+     - Sign-off clock slew; clock report. On the routed 1.2 database the register clock pins read 51.1 ps at
+       TT (sign-off) and 58.1 ps at SS. The widest clock-tree pin reads 83.2 ps at SS and 72.4 ps at FF,
+       over the 60 ps asked of every clock pin (runs: Build of release 1.2 at 6848fe3). Open for the tree's
+       inner pins.
    * - T14
      - The chain order changes chain lengths, polarity and contents, and the CI check sees the chains only at
        placement. Small figures were off: 6,012 against 6,010 hold buffers, and about 0.5 mW for the left-out

@@ -260,3 +260,12 @@ stage, and area is the standard-cell area. A dash means that the stage was not r
      - -
      - -
      - 64,559 (cells after synthesis)
+   * - build-1.2-final
+     - 6848fe3 (views and record at 2690e5e)
+     - checkout build, ``signoff run --record`` and every own check: SIGNOFF PASS, 29 passed; 430 hold buffers on scan inputs (target 400)
+     - +32.6
+     - 0.0
+     - +10.3 (FF)
+     - 0
+     - 0
+     - 10,302

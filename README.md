@@ -16,10 +16,10 @@ dark green, ring node purple, ingress blue. The routed picture with the supply s
 doc/layout_final.png (`make picture-final`).
 
 **Status: release 1.1 stands at 4662665 and release 1.0 at 875fe40. main builds release 1.2, a
-new implementation of 1.1's function with the same abstract. Built at aacfc97, it meets every area,
-power and hold target of 1.2 and every timing and clock target of 1.1, but the sign-off command's
-RTL comparison fails on 232 registers, so 1.2 is not signed off and not released (Release 1.2
-below).**
+new implementation of 1.1's function with the same abstract. Built at 6848fe3 (views and recorded
+figures at 2690e5e), it gives SIGNOFF PASS with 29 checks passed, and meets every target of 1.2 but
+one: 430 hold buffers serve scan inputs against the target of 400. 1.2 is therefore not declared
+released (Release 1.2 below).**
 
 Release 1.0: `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of 875fe40, with build/ linked
 to an empty folder, rebuilt the design from RTL to GDS in 88 minutes and gave SIGNOFF PASS with 30
@@ -134,15 +134,15 @@ Open, and noticed but left alone:
   that the fifth is dropped and the four leave in request order; whether four busy responses can
   be queued at once was not settled.
 - The power in the scan-shift mode is an estimate without vectors (runs: Scan-shift power), the
-  TT timing models are not compared with the block's own timing, and no mirrored instance has
+  TT timing models of 1.0 and 1.1 are not compared with the block's own timing (1.2's are), and no mirrored instance has
   been placed or checked (Integration notes, Known limitations).
 - `runs/signoff.csv` is written by `signoff run --record`. It now holds the figures of the 1.2
-  build at aacfc97; those of 1.0 and 1.1 are in the file at their release commits, and each release
+  build at 6848fe3; those of 1.0 and 1.1 are in the file at their release commits, and each release
   run matched them (23 of 23).
 
 ## Releases
 
-### 1.2 (built, not signed off)
+### 1.2 (signed off in the checkout, not released)
 
 Release 1.2 implements 1.1's function and register map again from RTL, with the same outline, pins
 and pin order, so that the chip swaps GDS, netlist and models and keeps its floorplan. The 1.1
@@ -158,57 +158,57 @@ hold repaired with delay cells (runs: Scan order by clock leaf and hold repair w
 clock feeds for the SRAMs beside the leaf's parent; repeaters on the `clk_ring` entry; the timing ECO
 stage routing in one session (runs: Lost pin access in the timing ECO stage); and the slot buffer and
 `active_flight` declared packed, because synthesis had widened them as memories into flops named
-after other RTL registers (runs: First routed builds of release 1.2).
+after other RTL registers (runs: First routed builds of release 1.2). Synthesis keeps registers of
+equal next state apart, as the RTL has them, since merged copies failed the sign-off RTL comparison
+once the restructured multipliers left some points to random cycles (runs: Register merges and the
+RTL comparison), and the finish stage swaps the cells of the worst setup path to SLVT where the
+timing ECO's own estimate had been 14 ps better than its routed extraction (runs: Build of release
+1.2 at 6848fe3).
 
-The figures below come from `make signoff SIGNOFF_FLAGS=--record` in the checkout at aacfc97 (runs:
-Build of release 1.2 at aacfc97), whose committed views and `runs/signoff.csv` come from that run.
-Its sign-off verdict was SIGNOFF FAIL with 27 checks passed: `rtl` failed on 232 registers, and
-`rebuilt` on the 1.1 views that views/ still held (9 of 9 after `make views-commit`). The RTL after
-aacfc97 differs only in `active_flight`, which is now one 9-bit vector, because Icarus rejected the
-packed two-dimensional select in the four-state reset simulation; that RTL has not been through the
-flow.
+The figures below come from the checkout's build at 6848fe3 and `signoff run --record` on it
+with every own check (runs: Build of release 1.2 at 6848fe3); commit 2690e5e carries its views and
+`runs/signoff.csv`. Its sign-off verdict is SIGNOFF PASS, 29 checks passed, nothing pending (not
+applicable: frozen, antenna, levels, faults, and `record`, which that run wrote). Every own check
+passed, each with its failing case.
 
-| figure | 1.1 | 1.2 target | 1.2 at aacfc97 | from | state |
+| figure | 1.1 | 1.2 target | 1.2 at 6848fe3 | from | state |
 |---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS, 31 passed | SIGNOFF PASS with `--release` | SIGNOFF FAIL, 27 passed; `rtl` failed | `signoff run` | open |
-| cells after synthesis | 76,228 | 72,000 or fewer | 63,981 | `signoff run`, goal | met |
-| placed cells | 86,513 | 79,000 or fewer | 66,734 | `signoff run`, goal | met |
-| standard-cell area | 12,067 um² | 11,200 um² or less | 10,183 um² | `signoff run`, goal | met |
-| hold buffers, all classes | 6,010 | 1,500 or fewer | 1,036 | `make hold-buffers` | met |
-| hold buffers on scan inputs | 4,256 | 400 or fewer | 349 (446 on SRAM inputs) | `make hold-buffers` | met |
-| standard-cell power, full load, SS | 31.21 mW | 28.1 mW or less | 26.55 mW | `make rxslot-power` | met |
-| receive-slot power | 7.06% | 15% or less | 7.23% (1.92 mW) | `make rxslot-power` | met |
-| setup at SS | +28.0 ps func, +155.4 ps shift | +28.0 ps or more | +30.6 ps func, +94.5 ps shift | `signoff run`, goal | met |
-| hold at FF | +10.5 ps func, +7.9 ps shift | 6 ps beyond the uncertainty | +10.4 ps func, +10.0 ps shift | `signoff run` | met |
-| clock-pin slew at TT | 44.8 ps | 60 ps or less | 42.1 ps | `signoff run` | met |
-| clk_core insertion, SS and FF | 290.5, 196.6 ps | 350 ps or less | 314.0, 208.3 ps | `make clock-report` | met |
-| clk_core skew, SS and FF | 50.4, 37.8 ps | 80 ps or less | 74.5, 51.6 ps | `make clock-report` | met |
-| regional gate outputs | 4.5 ps SS, 8.8 ps FF | within 25 ps | 7.5 ps SS, 9.4 ps FF (9.9 and 12.0 with the controller leg) | `make clock-report` | met |
-| clk_obs insertion and skew, SS | 138.1, 25.0 ps | 350, 80 ps | 136.3, 11.6 ps | `make clock-report` | met |
-| SLVT share | 9.68% | 35% or less | 9.18% | `make area-report` | met |
+| sign-off verdict | SIGNOFF PASS, 31 passed | SIGNOFF PASS with `--release` | SIGNOFF PASS, 29 passed (checkout, `--record`) | `signoff run` | met in the checkout; release run below |
+| cells after synthesis | 76,228 | 72,000 or fewer | 64,545 | `signoff run`, goal | met |
+| placed cells | 86,513 | 79,000 or fewer | 67,636 | `signoff run`, goal | met |
+| standard-cell area | 12,067 um² | 11,200 um² or less | 10,302 um² | `signoff run`, goal | met |
+| hold buffers, all classes | 6,010 | 1,500 or fewer | 1,120 | `make hold-buffers` | met |
+| hold buffers on scan inputs | 4,256 | 400 or fewer | 430 (414 on SRAM inputs) | `make hold-buffers` | **missed** (349 at aacfc97) |
+| standard-cell power, full load, SS | 31.21 mW | 28.1 mW or less | 26.81 mW | `make rxslot-power` | met |
+| receive-slot power | 7.06% | 15% or less | 7.04% (1.89 mW) | `make rxslot-power` | met |
+| setup at SS | +28.0 ps func, +155.4 ps shift | +28.0 ps or more | +32.6 ps func, +98.2 ps shift | `signoff run`, goal | met |
+| hold at FF | +10.5 ps func, +7.9 ps shift | 6 ps beyond the uncertainty | +10.3 ps func, +10.3 ps shift | `signoff run` | met |
+| clock-pin slew at TT | 44.8 ps | 60 ps or less | 51.1 ps | `signoff run` | met |
+| clk_core insertion, SS and FF | 290.5, 196.6 ps | 350 ps or less | 306.4, 203.5 ps | `make clock-report` | met |
+| clk_core skew, SS and FF | 50.4, 37.8 ps | 80 ps or less | 65.1, 48.0 ps | `make clock-report` | met |
+| regional gate outputs | 4.5 ps SS, 8.8 ps FF | within 25 ps | 8.6 ps SS, 12.5 ps FF (16.2 and 14.5 with the controller leg) | `make clock-report` | met |
+| clk_obs insertion and skew, SS | 138.1, 25.0 ps | 350, 80 ps | 142.4, 18.7 ps | `make clock-report` | met |
+| SLVT share | 9.68% | 35% or less | 8.51% (9.11% without taps) | `make area-report` | met |
 | static IR drop | 1.52% | 3% or less | 1.51% | `signoff run` | met |
 | coverage, lines and branches | 99.4%, 98.6% | 90% | 99.4%, 98.3% | `signoff run` | met |
 | mutants, all and control | 100%, 100% | 85%, 70% | 96.7%, 95.0% (two survivors) | `signoff run` | met |
-| scan chains | 16 of 16, 12,062 flops | 16, one clock each | 16 of 16, 11,587 flops | `make scan-shift` | met |
+| scan chains | 16 of 16, 12,062 flops | 16, one clock each | 16 of 16, 11,699 flops | `make scan-shift` | met |
 | LEF | 1.1's | equal to 1.1's byte for byte | equal | `cmp`, `rebuilt` | met |
 | timing models against the block | SS and FF within 0.64 ps | SS, TT and FF | 1,320 arcs at SS, TT and FF within the 2 ps tolerance | `make view-check` | met |
-| four-state reset simulation | no output unknown | no output unknown | failed to compile at aacfc97 (Icarus); passes with the RTL after it | `make reset-x` | met after aacfc97 |
+| four-state reset simulation | no output unknown | no output unknown | no output unknown, 16 checks in 4 reset sequences | `make reset-x` | met |
 
 Open for 1.2:
 
-- `rtl` fails on 232 registers: `u_adaptation.z_sample` (behind the local gate
-  `u_gate_reference`), three valid flags that synthesis merged with the request registers, and
-  registers that differ only through others without a partner, among them the modulator's top slot,
-  which synthesis keeps once for nine units. A simulation of the synthesised netlist beside the RTL
-  with the registers paired by function found no difference in two bench runs, and gatesim passes;
-  the check's verdict was not settled, so the design is not signed off.
-- The RTL after aacfc97 (the 9-bit `active_flight`) has not been built; the release run will build
-  it.
-- Inner clock-tree pins reach 81.9 ps at SS, about 70 ps at TT, over the 60 ps that review finding
-  T13 asks of every clock pin (sign-off holds the register clock pins, 42.1 ps at TT).
-- The derated-margin chain order of review finding T2 was not built; the scan target is met
-  without it.
-- The release run in a fresh clone has not been made.
+- Hold buffers on scan inputs: 430 against the target of 400. 419 of the buffered links join two
+  flops of one clock leaf, where the clock stage's 15 ps repair margin on placement estimates
+  catches links that read a little under it; the registers that synthesis now keeps apart moved
+  about 80 links over that line (runs: Build of release 1.2 at 6848fe3). This is the first miss at
+  a build; the attempts to bring it back are to come, and 1.2 is not declared released until the
+  target is met or has stood through three attempts.
+- Inner clock-tree pins reach 83.2 ps at SS and 72.4 ps at FF, over the 60 ps that review finding
+  T13 asks of every clock pin (sign-off holds the register clock pins, 51.1 ps at TT).
+- The derated-margin chain order of review finding T2 was not built.
+- RELEASE_RUN_PLACEHOLDER
 
 ### Rebuilding 1.0 and 1.1
 
@@ -283,7 +283,7 @@ fold.
 | tests/ | unit tests (tests/units/), the reset and scan benches, testbench vectors and failing cases (tests/cases/) |
 | constraints/ | SDC for the functional and scan-shift modes |
 | flow/ | the Tcl flow, one script a stage, and the hand-off views |
-| views/ | the committed text views (LEF, Liberty, SDC), written by `make views`; 1.2's, from the build of aacfc97 |
+| views/ | the committed text views (LEF, Liberty, SDC), written by `make views`; 1.2's, from the build of 6848fe3 |
 | scripts/ | CI, `make signoff`, and the project's own checks |
 | signoff/ | the sign-off configuration, the specification's locked limits and the pending list |
 | doc/ | the specification (plan.rst), interface, design review and integration notes |
