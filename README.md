@@ -208,7 +208,7 @@ Open for 1.2:
 - Inner clock-tree pins reach 83.2 ps at SS and 72.4 ps at FF, over the 60 ps that review finding
   T13 asks of every clock pin (sign-off holds the register clock pins, 51.1 ps at TT).
 - The derated-margin chain order of review finding T2 was not built.
-- RELEASE_RUN_PLACEHOLDER
+- `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of 2690e5e had not finished at this commit.
 
 ### Rebuilding 1.0 and 1.1
 
