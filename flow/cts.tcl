@@ -803,8 +803,12 @@ repair_timing -setup -setup_margin 35
 # Hold repair alone may take the delay cells HB1xp67 to HB4xp67, which the fractional-size rule keeps
 # from every other repair. Their two pins sit at opposite ends of the cell. One HB4xp67 gives about
 # 40 ps at FF, where a BUFx2 gives 15, so most pins take one cell in place of two or three.
+# The margin is 12 ps on these placement estimates. Most scan links inside one clock leaf read
+# between 12 and 15 ps here, and with 15 ps they took 419 of the 430 buffers on scan inputs of the
+# build of 6848fe3; with 12 ps the routed hold still kept 8.7 ps at FF, the ECO stages adding 12
+# buffers (runs: Build of release 1.2 at 6848fe3).
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 15 -max_buffer_percent 30
+repair_timing -hold -hold_margin 12 -max_buffer_percent 30
 set_dont_use $dont_use
 
 detailed_placement

@@ -26,9 +26,9 @@ set timing $reports/4_2_shift_timing.txt
 report_worst_slack -min > $timing
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $timing
 
-# The delay cells are open to hold repair here too, as in the tree stage.
+# The delay cells are open to hold repair here too, as in the tree stage, with the same 12 ps margin.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 15 -max_buffer_percent 5
+repair_timing -hold -hold_margin 12 -max_buffer_percent 5
 set_dont_use $dont_use
 detailed_placement
 check_placement -verbose

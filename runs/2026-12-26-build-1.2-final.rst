@@ -204,8 +204,48 @@ buffers are HB4xp67. The clock stage and the shift-mode stage repair hold with 1
 placement estimates, where a link inside one leaf (clock to QN, SI's hold time at FF and the
 uncertainty, with no skew to help) often reads under 15 ps; the 112 registers that synthesis now
 keeps apart, and the placement that follows from them, moved about 80 such links over that line.
-This is the first miss of the target at a build; no attempt to bring it back was run to the end in
-this session.
+Two attempts were run from this build's placement (``3_place.odb``) through the clock stage and
+the shift-mode hold stage, each in a worktree with its own build folder, and counted by ``make
+hold-buffers`` on ``4_cts.odb`` (the checkout's build has 427 on scan inputs there, of its final
+430):
+
+.. list-table:: Hold buffers after the clock stage and the shift-mode stage
+   :header-rows: 1
+
+   * - attempt
+     - change
+     - scan inputs
+     - SRAM inputs
+     - other, several
+     - all
+     - buffers on links in one leaf, across leaves
+   * - this build
+     - none
+     - 427
+     - 414
+     - 178, 83
+     - 1,102
+     - 419, 17
+   * - leaf order (review finding T2)
+     - each leaf entered at its latest flop and left at its earliest
+     - 432
+     - 412
+     - 185, 77
+     - 1,106
+     - 405, 36
+   * - repair margin
+     - hold repaired with 12 ps of margin in both stages, in place of 15
+     - 29
+     - 358
+     - 126, 67
+     - 580
+     - 24, 3
+
+The order inside a leaf does not decide it: the links read alike either way. The repair margin does,
+since most links inside a leaf read between 12 and 15 ps on the clock stage's estimates. Whether
+the routed links then keep the 8 ps that the ECO stages ask at FF, or take buffers there instead, is
+the question that the margin attempt's route answers; its result is below when it finished in this
+session.
 
 Not met or not run
 ------------------
