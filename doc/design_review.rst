@@ -215,9 +215,9 @@ power method. The rows below are its findings.
        subtree is built first, and each gate's clock pin is joined at the point of the regional tree whose
        arrival is the target less the gate and subtree delay. No regional root is padded towards a local tree.
      - Clock report with every local gate listed (clock-pin arrival, earliest and latest flop at SS and FF),
-       failing over 350 ps or 80 ps. On the routed 1.2 database: clk_core insertion 306.4 ps at SS and
-       203.5 ps at FF, skew 65.1 ps and 48.0 ps, over every flop and macro pin, the 50 local gates' banks
-       included (runs: Build of release 1.2 at 6848fe3).
+       failing over 350 ps or 80 ps. On the routed 1.2 database of 3ea6275's flow: clk_core insertion
+       307.4 ps at SS and 204.7 ps at FF, skew 64.7 ps and 48.4 ps, over every flop and macro pin, the 50
+       local gates' banks included (runs: Build of release 1.2 at 6848fe3).
    * - T2
      - The depth-first chain order rises at every subtree boundary (17.8 to 29.4 ps at the leg boundaries at FF
        in 1.1), runs earliest to latest inside a leaf, and judges links by early arrivals alone, while hold
@@ -229,9 +229,11 @@ power method. The rows below are its findings.
      - A per-link hold report on the clock-stage database before repair, ``make hold-buffers`` by class on the
        final database, sign-off hold in both modes at SS and FF. The chains are ordered by leaf and by
        early arrivals only; the derated-margin order and the per-link report were not built. On the routed
-       database 430 hold buffers serve scan inputs, over the target of 400 (349 at aacfc97), 419 of the
-       buffered links inside one leaf, and sign-off hold is +10.3 ps in the shift mode at FF (runs: Build
-       of release 1.2 at 6848fe3). Open for the derated order and for the scan target.
+       database of 6848fe3's flow 430 hold buffers serve scan inputs, 419 of them on links inside one
+       leaf, which read between 12 and 15 ps on the clock stage's estimates. Entering each leaf at its
+       latest flop gave 432; repairing with 12 ps of margin in place of 15 gave 35, with sign-off hold
+       +8.7 ps in the shift mode at FF (runs: Build of release 1.2 at 6848fe3). Open for the derated
+       order.
    * - T3
      - The hold-buffer target does not add up: 1.1's classes other than scan inputs hold 929 + 325 + 500 =
        1,754 buffers, against the 1,100 that 1,500 less 400 leaves, and the SRAM inputs had no mechanism.
@@ -243,8 +245,8 @@ power method. The rows below are its findings.
        The macro clock feeds now leave the leaf's parent, so the macros are no longer clocked late; 446 buffers
        stay on SRAM inputs against 929, since covering the model's 50 ps hold would need the macro clocks 25 to
        35 ps ahead of their flops, about 85 ps of skew (runs: Scan order by clock leaf and hold repair with delay
-       cells). All classes come to 1,120 against the 1,500 target, 414 on SRAM inputs (runs: Build of
-       release 1.2 at 6848fe3).
+       cells). All classes come to 617 against the 1,500 target, 362 on SRAM inputs, with 3ea6275's flow
+       (runs: Build of release 1.2 at 6848fe3).
    * - T4
      - The power target may not compare with the 1.1 figure: two figures of 1.1 are quoted (31.20 and 31.21
        mW), macro leakage could be counted as standard-cell leakage, zero-delay activity leaves out glitches,
@@ -256,7 +258,7 @@ power method. The rows below are its findings.
        rest of the saving is to come from the multipliers and the hold buffers, and the figure is measured, not
        estimated.
      - ``make rxslot-power`` and ``make breakdown`` on the 1.2 database (runs: Baseline of release 1.1 for
-       1.1): 26.81 mW at full load on the routed 1.2 database, against 31.21 mW (runs: Build of release 1.2 at
+       1.1): 26.77 mW at full load on the routed 1.2 database, against 31.21 mW (runs: Build of release 1.2 at
        6848fe3).
    * - T5
      - No test showed that the function is unchanged after the gating. An enable that misses one load condition
@@ -290,7 +292,7 @@ power method. The rows below are its findings.
      - low
      - The figure is corrected in the plan.
      - Gate report with the local gates at SS and FF: on the routed 1.2 database the local gates' worst hold
-       at FF is 62.0 ps and their worst setup at SS 68.1 ps (runs: Build of release 1.2 at 6848fe3).
+       at FF is 61.2 ps and their worst setup at SS 67.5 ps (runs: Build of release 1.2 at 6848fe3).
    * - T9
      - The multiplier widths were not specified. With 18-bit partial products negated in place, every operand
        at −32768 gives p_q = −2\ :sup:`31`. A 16-bit low part that drops its carry fails on random operands.
@@ -329,8 +331,8 @@ power method. The rows below are its findings.
      - low
      - One limit of 60 ps for every clock pin, as sign-off checks at TT, and the flow's own 45 ps leaf target
        at SS on the placement estimate.
-     - Sign-off clock slew; clock report. On the routed 1.2 database the register clock pins read 51.1 ps at
-       TT (sign-off) and 58.1 ps at SS. The widest clock-tree pin reads 83.2 ps at SS and 72.4 ps at FF,
+     - Sign-off clock slew; clock report. On the routed 1.2 database the register clock pins read 47.3 ps at
+       TT (sign-off) and 52.9 ps at SS. The widest clock-tree pin reads 85.3 ps at SS and 75.1 ps at FF,
        over the 60 ps asked of every clock pin (runs: Build of release 1.2 at 6848fe3). Open for the tree's
        inner pins.
    * - T14

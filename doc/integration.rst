@@ -284,27 +284,27 @@ figures below are those of that run and of the checkout's build alike.
 Release 1.2
 -----------
 
-Release 1.2 is a new implementation of 1.1's function and register map. Its build signs off in the
-checkout, but 1.2 is not declared released while one recovery target is missed (README, Release
-1.2). The figures below come from the build of 6848fe3 (runs: Build of release 1.2 at 6848fe3),
-whose views are those in views/.
+Release 1.2 is a new implementation of 1.1's function and register map. Its build signs off, but
+1.2 is not declared released until the release run of its current flow has passed (README, Release
+1.2). The figures below come from the build of 3ea6275's flow (runs: Build of release 1.2 at
+6848fe3), whose views are those in views/.
 
 - The LEF abstract is equal to 1.1's byte for byte: the outline, the pins, the pin order, the
   supply straps and the keep-out do not change, and the chip keeps its floorplan.
-- GDS, the netlists, the SPEF and the Liberty models change. The models' area is 14,841 um² against
+- GDS, the netlists, the SPEF and the Liberty models change. The models' area is 14,789 um² against
   1.1's 16,605 um², and port capacitances and arc values move: ``bb_ready``'s clock to output at
-  1.44 fF, for example, reads 320.7 ps at FF against 334.5 ps. The chip must time with the 1.2
+  1.44 fF, for example, reads 323.2 ps at FF against 334.5 ps. The chip must time with the 1.2
   models.
 - The SDC views name other reference pins for the port budgets (for example
-  ``u_interpolator.u_hb2.line[0][18]`` for the baseband ports), with the same budgets.
+  ``u_modulator.g_unit[2].u_submodulator.slot[297]`` for the baseband ports), with the same budgets.
 - The scan chains are stitched by clock leaf: the core chains hold 812 or 813 flops, ``clk_obs``'s
   94 and ``clk_ring``'s 234 (11,699 flops). The test program must take the chains' lengths, order and
   polarity from the 1.2 netlist.
 - Power at SS over the workload is 100.8 mW (72.7 mW in the SRAMs), against 105.4 mW. Standard
-  cells take 26.81 mW at full load and 1.89 mW in the receive slot (7.04%). IR drop is 1.51%.
-- Hold at FF keeps +10.3 ps in the functional mode and in the shift mode, more than 6 ps beyond the
-  uncertainty. clk_core insertion is 306.4 ps at SS and 203.5 ps at FF, 16 and 7 ps later than
-  1.1's, which the models' insertion-delay arcs carry.
+  cells take 26.77 mW at full load and 1.89 mW in the receive slot (7.05%). IR drop is 1.51%.
+- Hold at FF keeps +8.7 ps in the functional and the shift mode, 6 ps and more beyond the
+  uncertainty, but less than 1.1's +10.5 ps. clk_core insertion is 307.4 ps at SS and 204.7 ps at
+  FF, 17 and 8 ps later than 1.1's, which the models' insertion-delay arcs carry.
 
 Timing models against the block
 -------------------------------

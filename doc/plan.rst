@@ -1002,10 +1002,10 @@ small tree later, at the same insertion as every other flop. An enable path star
 and ends at that earlier pin, so it loses this difference, about 100 ps at SS, at setup and gains it
 at hold. The difference scales with insertion, so at FF it gives the hold check about 68 ps of
 margin before any logic is counted. On the routed 1.2 database (runs: Build of release 1.2 at
-6848fe3) the local gates meet setup at SS by 68.1 ps at the worst, on the adaptation control's swap
-gate, whose enable comes through the swap sequence's logic, and by 209.7 ps or more outside the
-controller. They meet hold at FF by 62.0 ps or more. The regional gates meet setup by 509.2 ps and
-hold by 107.4 ps. The regional gates keep their rule
+6848fe3, 3ea6275's flow) the local gates meet setup at SS by 67.5 ps at the worst, on the
+adaptation control's swap gate, whose enable comes through the swap sequence's logic, and by
+211.1 ps or more outside the controller. They meet hold at FF by 61.2 ps or more. The regional
+gates meet setup by 512.5 ps and hold by 107.3 ps. The regional gates keep their rule
 of a register with no logic between: the requirement that gate enables come from the central
 controller as one-cycle registered paths is read as the rule of the regional gates, and the local
 gates are clock gating below the taps (review finding T12). The gate report must list the local gates apart from the five regional ones, with

@@ -242,15 +242,76 @@ hold-buffers`` on ``4_cts.odb`` (the checkout's build has 427 on scan inputs the
      - 24, 3
 
 The order inside a leaf does not decide it: the links read alike either way. The repair margin does,
-since most links inside a leaf read between 12 and 15 ps on the clock stage's estimates. Whether
-the routed links then keep the 8 ps that the ECO stages ask at FF, or take buffers there instead, is
-the question that the margin attempt's route answers; its result is below when it finished in this
-session.
+since most links inside a leaf read between 12 and 15 ps on the clock stage's estimates. The margin attempt was then taken to the end: route, both ECO stages, finish, ``make views``,
+``make views-commit``, ``signoff run --record`` (``-j 4``, at low priority beside the release run)
+and every own check, in the worktree of 3ea6275's flow with its own build folder. The routed links
+kept the ECO stages' 8 ps at FF with 12 more buffers (11 in the shift-mode stage, one in the
+functional one), and the finish stage swapped nothing::
+
+   routed: worst setup 26.2 ps, worst hold 8.2 ps
+   before: worst setup 30.4 ps, worst hold 8.7 ps
+   after 0 swaps: worst setup 30.4 ps, worst hold 8.7 ps
+   SIGNOFF PASS dpd_tx: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+``lock`` was not applicable because the worktree lies outside the workspace. Its figures, against
+this build's:
+
+.. list-table:: The 3ea6275 flow (hold margin 12 ps) against 6848fe3's (15 ps)
+   :header-rows: 1
+
+   * - figure
+     - 6848fe3
+     - 3ea6275
+   * - hold buffers, all classes (scan, SRAM, other, several)
+     - 1,120 (430, 414, 191, 85)
+     - 617 (35, 362, 148, 72)
+   * - placed cells, standard-cell area
+     - 67,636, 10,302 um²
+     - 67,135, 10,251 um²
+   * - setup at SS, func and shift
+     - +32.6, +98.2 ps
+     - +30.4, +102.7 ps
+   * - hold at FF, func and shift
+     - +10.3, +10.3 ps
+     - +8.7, +8.7 ps (``u_capture.g_fb_ram[2].u_ram.read_enable`` to the RAM's ``ren_in``)
+   * - clock-pin slew at TT (sign-off)
+     - 51.1 ps
+     - 47.3 ps
+   * - clk_core insertion and skew, SS
+     - 306.4, 65.1 ps
+     - 307.4, 64.7 ps
+   * - clk_core insertion and skew, FF
+     - 203.5, 48.0 ps
+     - 204.7, 48.4 ps
+   * - regional gate outputs, SS and FF (with the controller leg)
+     - 8.6 (16.2), 12.5 (14.5) ps
+     - 8.8 (16.2), 9.4 (11.3) ps
+   * - clk_obs insertion and skew, SS
+     - 142.4, 18.7 ps
+     - 142.3, 18.1 ps
+   * - widest clock slew, SS and FF (own report)
+     - 83.2, 72.4 ps
+     - 85.3, 75.1 ps
+   * - local gates: worst enable setup at SS, hold at FF
+     - 68.1, 62.0 ps
+     - 67.5, 61.2 ps
+   * - standard-cell power at full load, receive slot
+     - 26.81 mW, 7.04%
+     - 26.77 mW, 7.05%
+   * - SLVT share (without taps)
+     - 8.51% (9.11%)
+     - 8.55% (9.16%)
+   * - power and IR drop (sign-off)
+     - 100.8 mW, 1.51%
+     - 100.8 mW, 1.51%
+
+The committed views and ``runs/signoff.csv`` are this build's from 7ddcc18 on. Nothing of it was
+run in a fresh clone.
 
 Not met or not run
 ------------------
 
-- Hold buffers on scan inputs: 430 against 400, as above.
+- Hold buffers on scan inputs: 430 against 400 with this build's flow; 35 with 3ea6275's.
 - Inner clock-tree pins reach 83.2 ps at SS and 72.4 ps at FF, over the 60 ps that review finding T13
   asks of every clock pin. Sign-off holds the register clock pins (51.1 ps at TT).
 - Two mutants survive, as at aacfc97.

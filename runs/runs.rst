@@ -269,3 +269,30 @@ stage, and area is the standard-cell area. A dash means that the stage was not r
      - 0
      - 0
      - 10,302
+   * - build-1.2-final (leaf order, T2)
+     - 6848fe3 placement, scan order entering each leaf at its latest flop
+     - clock stage and shift-mode stage: 432 hold buffers on scan inputs against 427
+     - -
+     - -
+     - +15.0 (clock stage)
+     - -
+     - -
+     - -
+   * - build-1.2-final (hold margin)
+     - 3ea6275 flow from 6848fe3's placement (views and record at 7ddcc18)
+     - sign-off: SIGNOFF PASS, 28 passed (lock not applicable); 617 hold buffers, 35 on scan inputs
+     - +30.4
+     - 0.0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 10,251
+   * - release-run-2690e5e
+     - 2690e5e
+     - ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone: SIGNOFF PASS, 30 passed; 24 of 24 steps in 155 minutes; byte for byte the checkout's build; 430 hold buffers on scan inputs
+     - +32.6
+     - 0.0
+     - +10.3 (FF)
+     - 0
+     - 0
+     - 10,302

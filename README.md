@@ -16,10 +16,13 @@ dark green, ring node purple, ingress blue. The routed picture with the supply s
 doc/layout_final.png (`make picture-final`).
 
 **Status: release 1.1 stands at 4662665 and release 1.0 at 875fe40. main builds release 1.2, a
-new implementation of 1.1's function with the same abstract. Built at 6848fe3 (views and recorded
-figures at 2690e5e), it gives SIGNOFF PASS with 29 checks passed, and meets every target of 1.2 but
-one: 430 hold buffers serve scan inputs against the target of 400. 1.2 is therefore not declared
-released (Release 1.2 below).**
+new implementation of 1.1's function with the same abstract. The flow of 3ea6275 (views and
+recorded figures at 7ddcc18) gives SIGNOFF PASS and meets every target of 1.2, including 35 hold
+buffers on scan inputs against 400. The release run of 2690e5e, the flow before it, gave SIGNOFF
+PASS with `--release` in a fresh clone (30 passed, every own check passing, 155 minutes, runs:
+Release run of 2690e5e), but that flow left 430 hold buffers on scan inputs. 1.2 is
+not yet declared released: the release run of the current flow is still to be made (Release 1.2
+below).**
 
 Release 1.0: `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of 875fe40, with build/ linked
 to an empty folder, rebuilt the design from RTL to GDS in 88 minutes and gave SIGNOFF PASS with 30
@@ -99,7 +102,7 @@ Closed:
   block's own timing at SS and FF and the LEF with the database (Integration notes).
 - CI runs the function checks with coverage and mutants, the unit tests, the reset simulations,
   the flow to placement with `signoff --early`, the floorplan check and the area report, each with
-  its failing case (19 steps, 19 passed in a fresh clone of d285007 with an empty HOME, about 15 minutes of steps).
+  its failing case (19 steps, 19 passed in a fresh clone of 3ea6275 with an empty HOME).
 - Version 1.1 (runs: ECO 1.1), as it stands at 4662665: the lane inversion is a patch set in eco/ that `make eco-source`
   applies to a copy of the sources, with its own bench run, unit tests, coverage and mutants, and
   an ECO stage (eco/ser_invert.tcl) on the final 1.0 database that adds 19 cells, moves none and
@@ -142,7 +145,7 @@ Open, and noticed but left alone:
 
 ## Releases
 
-### 1.2 (signed off in the checkout, not released)
+### 1.2 (signed off, release run of the current flow to come)
 
 Release 1.2 implements 1.1's function and register map again from RTL, with the same outline, pins
 and pin order, so that the chip swaps GDS, netlist and models and keeps its floorplan. The 1.1
@@ -163,52 +166,57 @@ equal next state apart, as the RTL has them, since merged copies failed the sign
 once the restructured multipliers left some points to random cycles (runs: Register merges and the
 RTL comparison), and the finish stage swaps the cells of the worst setup path to SLVT where the
 timing ECO's own estimate had been 14 ps better than its routed extraction (runs: Build of release
-1.2 at 6848fe3).
+1.2 at 6848fe3). The clock stage and the shift-mode stage repair hold with 12 ps of margin rather
+than 15, since most scan links inside one clock leaf read between the two on placement estimates
+(same record).
 
-The figures below come from the checkout's build at 6848fe3 and `signoff run --record` on it
-with every own check (runs: Build of release 1.2 at 6848fe3); commit 2690e5e carries its views and
-`runs/signoff.csv`. Its sign-off verdict is SIGNOFF PASS, 29 checks passed, nothing pending (not
-applicable: frozen, antenna, levels, faults, and `record`, which that run wrote). Every own check
-passed, each with its failing case.
+The figures below come from the build of the 3ea6275 flow: the stages from the tree on, run from
+the placement of the checkout's 6848fe3 build (whose earlier stages have the same inputs) in a
+worktree with its own build folder, then `make views`, `signoff run --record` and every own check
+(runs: Build of release 1.2 at 6848fe3); commit 7ddcc18 carries its views and
+`runs/signoff.csv`. Its verdict is SIGNOFF PASS, 28 checks passed; `lock` was not applicable
+there, since the worktree lies outside the workspace, and `record` was the run that wrote the
+figures. Every own check passed, each with its failing case. The 6848fe3 column is the flow before
+the margin change; the release run of 2690e5e rebuilt it byte for byte (runs: Release run of
+2690e5e).
 
-| figure | 1.1 | 1.2 target | 1.2 at 6848fe3 | from | state |
-|---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS, 31 passed | SIGNOFF PASS with `--release` | SIGNOFF PASS, 29 passed (checkout, `--record`) | `signoff run` | met in the checkout; release run below |
-| cells after synthesis | 76,228 | 72,000 or fewer | 64,545 | `signoff run`, goal | met |
-| placed cells | 86,513 | 79,000 or fewer | 67,636 | `signoff run`, goal | met |
-| standard-cell area | 12,067 um² | 11,200 um² or less | 10,302 um² | `signoff run`, goal | met |
-| hold buffers, all classes | 6,010 | 1,500 or fewer | 1,120 | `make hold-buffers` | met |
-| hold buffers on scan inputs | 4,256 | 400 or fewer | 430 (414 on SRAM inputs) | `make hold-buffers` | **missed** (349 at aacfc97) |
-| standard-cell power, full load, SS | 31.21 mW | 28.1 mW or less | 26.81 mW | `make rxslot-power` | met |
-| receive-slot power | 7.06% | 15% or less | 7.04% (1.89 mW) | `make rxslot-power` | met |
-| setup at SS | +28.0 ps func, +155.4 ps shift | +28.0 ps or more | +32.6 ps func, +98.2 ps shift | `signoff run`, goal | met |
-| hold at FF | +10.5 ps func, +7.9 ps shift | 6 ps beyond the uncertainty | +10.3 ps func, +10.3 ps shift | `signoff run` | met |
-| clock-pin slew at TT | 44.8 ps | 60 ps or less | 51.1 ps | `signoff run` | met |
-| clk_core insertion, SS and FF | 290.5, 196.6 ps | 350 ps or less | 306.4, 203.5 ps | `make clock-report` | met |
-| clk_core skew, SS and FF | 50.4, 37.8 ps | 80 ps or less | 65.1, 48.0 ps | `make clock-report` | met |
-| regional gate outputs | 4.5 ps SS, 8.8 ps FF | within 25 ps | 8.6 ps SS, 12.5 ps FF (16.2 and 14.5 with the controller leg) | `make clock-report` | met |
-| clk_obs insertion and skew, SS | 138.1, 25.0 ps | 350, 80 ps | 142.4, 18.7 ps | `make clock-report` | met |
-| SLVT share | 9.68% | 35% or less | 8.51% (9.11% without taps) | `make area-report` | met |
-| static IR drop | 1.52% | 3% or less | 1.51% | `signoff run` | met |
-| coverage, lines and branches | 99.4%, 98.6% | 90% | 99.4%, 98.3% | `signoff run` | met |
-| mutants, all and control | 100%, 100% | 85%, 70% | 96.7%, 95.0% (two survivors) | `signoff run` | met |
-| scan chains | 16 of 16, 12,062 flops | 16, one clock each | 16 of 16, 11,699 flops | `make scan-shift` | met |
-| LEF | 1.1's | equal to 1.1's byte for byte | equal | `cmp`, `rebuilt` | met |
-| timing models against the block | SS and FF within 0.64 ps | SS, TT and FF | 1,320 arcs at SS, TT and FF within the 2 ps tolerance | `make view-check` | met |
-| four-state reset simulation | no output unknown | no output unknown | no output unknown, 16 checks in 4 reset sequences | `make reset-x` | met |
+| figure | 1.1 | 1.2 target | 1.2, 6848fe3 flow (release run of 2690e5e) | 1.2, 3ea6275 flow | from | state |
+|---|---|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS, 31 passed | SIGNOFF PASS with `--release` | SIGNOFF PASS with `--release`, 30 passed | SIGNOFF PASS, 28 passed (lock not applicable) | `signoff run` | release run of the current flow to come |
+| cells after synthesis | 76,228 | 72,000 or fewer | 64,545 | 64,545 | `signoff run`, goal | met |
+| placed cells | 86,513 | 79,000 or fewer | 67,636 | 67,135 | `signoff run`, goal | met |
+| standard-cell area | 12,067 um² | 11,200 um² or less | 10,302 um² | 10,251 um² | `signoff run`, goal | met |
+| hold buffers, all classes | 6,010 | 1,500 or fewer | 1,120 | 617 | `make hold-buffers` | met |
+| hold buffers on scan inputs | 4,256 | 400 or fewer | 430 | 35 (362 on SRAM inputs) | `make hold-buffers` | met with the 3ea6275 flow |
+| standard-cell power, full load, SS | 31.21 mW | 28.1 mW or less | 26.81 mW | 26.77 mW | `make rxslot-power` | met |
+| receive-slot power | 7.06% | 15% or less | 7.04% | 7.05% (1.89 mW) | `make rxslot-power` | met |
+| setup at SS | +28.0 ps func, +155.4 ps shift | +28.0 ps or more | +32.6, +98.2 ps | +30.4 ps func, +102.7 ps shift | `signoff run`, goal | met |
+| hold at FF | +10.5 ps func, +7.9 ps shift | 6 ps beyond the uncertainty | +10.3, +10.3 ps | +8.7 ps func, +8.7 ps shift | `signoff run` | met |
+| clock-pin slew at TT | 44.8 ps | 60 ps or less | 51.1 ps | 47.3 ps | `signoff run` | met |
+| clk_core insertion, SS and FF | 290.5, 196.6 ps | 350 ps or less | 306.4, 203.5 ps | 307.4, 204.7 ps | `make clock-report` | met |
+| clk_core skew, SS and FF | 50.4, 37.8 ps | 80 ps or less | 65.1, 48.0 ps | 64.7, 48.4 ps | `make clock-report` | met |
+| regional gate outputs, SS and FF (with the controller leg) | 4.5, 8.8 ps | within 25 ps | 8.6 (16.2), 12.5 (14.5) ps | 8.8 (16.2), 9.4 (11.3) ps | `make clock-report` | met |
+| clk_obs insertion and skew, SS | 138.1, 25.0 ps | 350, 80 ps | 142.4, 18.7 ps | 142.3, 18.1 ps | `make clock-report` | met |
+| SLVT share | 9.68% | 35% or less | 8.51% | 8.55% (9.16% without taps) | `make area-report` | met |
+| static IR drop | 1.52% | 3% or less | 1.51% | 1.51% | `signoff run` | met |
+| coverage, lines and branches | 99.4%, 98.6% | 90% | 99.4%, 98.3% | 99.4%, 98.3% | `signoff run` | met |
+| mutants, all and control | 100%, 100% | 85%, 70% | 96.7%, 95.0% | 96.7%, 95.0% (two survivors) | `signoff run` | met |
+| scan chains | 16 of 16, 12,062 flops | 16, one clock each | 16 of 16, 11,699 flops | 16 of 16, 11,699 flops | `make scan-shift` | met |
+| LEF | 1.1's | equal to 1.1's byte for byte | equal | equal | `cmp`, `rebuilt` | met |
+| timing models against the block | SS and FF within 0.64 ps | SS, TT and FF | 1,320 arcs within 2 ps | 1,320 arcs within 2 ps | `make view-check` | met |
+| four-state reset simulation | no output unknown | no output unknown | no output unknown | no output unknown, 16 checks in 4 reset sequences | `make reset-x` | met |
 
 Open for 1.2:
 
-- Hold buffers on scan inputs: 430 against the target of 400. 419 of the buffered links join two
-  flops of one clock leaf, where the clock stage's 15 ps repair margin on placement estimates
-  catches links that read a little under it; the registers that synthesis now keeps apart moved
-  about 80 links over that line (runs: Build of release 1.2 at 6848fe3). This is the first miss at
-  a build; the attempts to bring it back are to come, and 1.2 is not declared released until the
-  target is met or has stood through three attempts.
-- Inner clock-tree pins reach 83.2 ps at SS and 72.4 ps at FF, over the 60 ps that review finding
-  T13 asks of every clock pin (sign-off holds the register clock pins, 51.1 ps at TT).
-- The derated-margin chain order of review finding T2 was not built.
-- `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of 2690e5e had not finished at this commit.
+- The release run of the current flow: `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of
+  7ddcc18 or later has not been made. Until it passes, 1.2 is not declared released.
+- Hold at FF is +8.7 ps in both modes with the 12 ps margin (u_capture's feedback RAM read enable),
+  against +10.3 ps with 15 ps; it keeps the 6 ps beyond the uncertainty that the integration notes
+  promise, with less to spare.
+- Inner clock-tree pins reach 85.3 ps at SS and 75.1 ps at FF, over the 60 ps that review finding
+  T13 asks of every clock pin (sign-off holds the register clock pins, 47.3 ps at TT).
+- The derated-margin chain order of review finding T2 was not built; entering each leaf at its
+  latest flop was tried and changed nothing (432 buffers on scan inputs against 427).
 
 ### Rebuilding 1.0 and 1.1
 
