@@ -112,8 +112,10 @@ Operation
   transmit slot of L cycles then takes exactly L/4 samples. With ``bb_valid`` held high the
   two-entry skid buffer takes one or two samples more in each slot.
 - ``LOOP_DELAY`` sets the start of the feedback capture in observation samples after the request.
-  For a loop of D observation samples (PA, fiber and observation receiver) the top programs D - 1, which
-  centres the synchroniser's uncertainty in the lag search's window of one sample either way.
+  For a loop of D observation samples from the predistorter output to ``obs_data`` (the chain's own
+  57 to 60 core cycles, about 15 samples, then the serializer, PA, fiber and observation receiver)
+  the top programs D - 1, which centres the synchroniser's uncertainty in the lag search's window of
+  one sample either way.
 - The observation link delivers samples at the reference scale. The block applies no gain before
   indexing the tables with the feedback.
 - Clearing ``adapt_enable`` discards the capture and every update not yet swapped in, so the tables
@@ -529,6 +531,10 @@ Known limitations
   changing in half the cycles, and was not simulated. The capture cycles between shifts were not
   estimated.
 - No mirrored instance has been placed or checked (Two instances).
+- In the shift mode the ``test_mode`` constant of the delivered SDC disables the clock gates' CLK
+  to GCLK arc in OpenSTA with the platform's gate model, which leaves the 22,208 endpoints behind
+  the gates untimed. Time the shift mode with that arc enabled, or without the constant on the
+  gates' test enable.
 - A ring master that keeps more than four requests waiting at the node loses the fifth busy or
   error response (Interface). The bench's ring run fills the queue with two error and two busy
   responses and checks that the fifth, busy, is dropped. With well-formed requests only, the queue

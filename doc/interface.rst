@@ -25,7 +25,10 @@ Clocks and resets
      - everything but the observation write side and the ring node
    * - ``clk_obs``
      - 3764.706 ps
-     - observation input and the feedback capture's write side, asynchronous to clk_core
+     - observation input and the feedback capture's write side, exactly a quarter of the clk_core
+       frequency (frequency-locked, any phase), timed as asynchronous to clk_core. A standing
+       offset f moves the feedback against the reference by (LOOP_DELAY + 1,024) x f samples in a
+       capture, and the lag search covers one sample either way.
    * - ``clk_ring``
      - 10 ns
      - ring node, asynchronous to clk_core
@@ -114,7 +117,9 @@ Ports
      - in
      - 1
      - clk_obs
-     - observation sample present
+     - observation sample present. The link must deliver a sample (``obs_valid`` high) in every
+       clk_obs cycle while a capture runs. A missing sample shifts the rest of the feedback against
+       the reference, and a capture that misses more than the time-out's margin is abandoned.
    * - ``ring_in_data``
      - in
      - 8
@@ -208,7 +213,8 @@ nothing at the ports.
 
 The chain latency from an accepted sample to its bits on ``ser_data`` is the sum of the
 latencies given in Tables region (sections Ingress and Predistorter), Interpolator and
-Modulator.
+Modulator, each counted from the cycle in which a value is present to the cycle in which its
+result is present: 76 cycles from ``x_valid`` to the first byte on ``ser_data``.
 
 After a core reset the chain runs with the window low while the gain tables are initialised
 (257 cycles from the request, given in Tables region, section Initialisation), then drains for
@@ -224,10 +230,13 @@ Observation input
 -----------------
 
 ``obs_data`` is taken in every clk_obs cycle with ``obs_valid`` high while a feedback capture
-writes. A capture starts inside a transmit window when the adaptation cycle (below) asks for
-one, once the observation side is idle and the chain has run for at least 32 cycles. It skips LOOP_DELAY valid samples after its request
-reaches clk_obs and then stores the next 1024 valid samples. The reference capture stores the
-1024 predistorter outputs from the sample after its request. The request crosses a
+writes. The link must deliver a sample (``obs_valid`` high) in every clk_obs cycle while a
+capture runs. A missing sample shifts the rest of the feedback against the reference, and a
+capture that misses more than the time-out's margin is abandoned. A capture starts inside a
+transmit window when the adaptation cycle (below) asks for one, once the observation side is
+idle and the chain has run for at least 32 cycles. It skips LOOP_DELAY valid samples after its
+request reaches clk_obs and then stores the next 1024 valid samples. The reference capture
+stores the 1024 predistorter outputs from the sample after its request. The request crosses a
 synchroniser, so the feedback can start one observation sample early or late, and the pass
 searches lags -1, 0 and +1. A capture that has not finished when the transmit slot ends (two
 cycles after the receive strobe), or that has no acknowledge from the observation side within
@@ -270,7 +279,9 @@ and every other response two.
   after they came in.
 - An unknown op or a request of the wrong length answers error.
 - A new request for the node while one is outstanding answers busy. Busy is decided at the
-  request's first byte. A one-byte request answers error with tag 0.
+  request's first byte. A request whose first byte arrives on the edge that loads the last byte
+  of the outstanding request's response still answers busy. A one-byte request answers error
+  with tag 0.
 - Every request gets exactly one response while at most four requests to the node wait for
   their responses. The node queues up to four busy and error responses and sends them in the
   order of their requests. The response to the outstanding request is sent as soon as the core
@@ -352,7 +363,8 @@ answers error.
      - the tables have been initialised since the core reset
    * - 1
      - pd_active
-     - init_done and not ``pd_bypass``, the predistorter applies the tables
+     - init_done and not ``pd_bypass``: the predistorter applies the tables. Registered, so it
+       follows a CTRL write one cycle after CTRL (Requests that meet, register file)
    * - 2
      - table_role
      - copy 1 of each tap is active
@@ -374,6 +386,9 @@ answers error.
    * - 9:8
      - pass_lag
      - lag chosen by the last pass, two's complement
+   * - 15:10
+     - reserved
+     - read 0
    * - 31:16
      - pass_count
      - passes completed, wrapping
@@ -438,6 +453,9 @@ Clearing ``adapt_enable`` ends the cycle and discards what has not been swapped 
 - An update that waits for its swap is discarded, and update_ready falls.
 - A swap already requested completes, and so does a refresh.
 
+A discarded update stays in the shadow tables, and is never swapped in, until the next refresh
+overwrites it.
+
 Setting the bit again starts a new cycle with a new capture and refresh, once the capture and
 refresh of the old cycle have closed. No pass started after a clear uses a capture taken before
 it.
@@ -480,13 +498,16 @@ Requests that meet
        returns the old or the new sample (order free).
    * - feedback capture
      - capture, adaptation, ring
-     - As for the reference. The write side runs on clk_obs, so a ring read of a word being
-       written returns the old or the new sample (order free).
+     - As for the reference, except during a capture: the write side runs on clk_obs, and a ring
+       read of FB_CAPTURE returns an undefined word for the row being written. Read the buffer
+       after the capture.
    * - register file
      - ring, controller
      - A ring read returns the value in the cycle of its decision. A CTRL or LOOP_DELAY write
-       takes effect in the next cycle, except that ``mu_shift`` waits for the end of a refresh
-       or pass and the loop delay used by the capture waits until no capture is in progress.
+       decided in cycle d takes effect in cycle d + 1, except that ``mu_shift`` waits for the end
+       of a refresh or pass and the loop delay used by the capture waits until no capture is in
+       progress. ``pd_bypass`` reaches ``pd_active`` (STATUS bit 1) and the predistorter one
+       cycle later, in d + 2.
        ``ser_invert`` reaches ``ser_data`` at the chain's next edge (Lane inversion).
    * - table or capture
      - ring, receive slot

@@ -58,8 +58,10 @@ Data flow
      - adp
 
 The chain latencies, in core cycles, are 19 from ``x_valid`` to ``z_valid`` (Tables region,
-Predistorter), 13 from ``z_valid`` to the interpolator output (Interpolator) and 43 from the
-interpolator output to ``ser_data`` (Modulator).
+Predistorter), 13 from ``z_valid`` to the interpolator output (Interpolator) and 44 from the
+interpolator output to ``ser_data`` (Modulator), each from the cycle in which a value is present
+to the cycle in which its result is present: 76 cycles from ``x_valid`` to the first byte on
+``ser_data``.
 
 Size and lane count
 ===================
@@ -342,9 +344,10 @@ elsewhere, under the capture macros, 3.09% with the M7 to M9 pitches at twice th
 Scan
 ====
 
-The flow swaps every flop but the synchronisers, the reset synchronisers and the controller leg's
-enable for a scan flop (``SDFH``, which has only an inverted output, so every link inverts) and
-stitches 16 chains by location after global placement. Chains 0 to 13 take the ``clk_core`` flops,
+The flow swaps every flop for a scan flop (``SDFH``, which has only an inverted output, so every
+link inverts) but the synchronisers, the reset synchronisers and the controller leg's enable,
+except the ring request synchroniser, which has no reset and is scanned. It stitches 16 chains by
+location after global placement. Chains 0 to 13 take the ``clk_core`` flops,
 chain 14 the ``clk_obs`` flops and chain 15 the ``clk_ring`` flops, so no chain crosses a clock
 domain. In the shift mode every clock runs at 10 ns, ``scan_en`` and ``test_mode`` are held high,
 the clock gates are open and the resets come straight from their pins. The tester's budget on

@@ -146,7 +146,8 @@ Latency and idle
 ----------------
 
 ser_data after edge G+43 holds the decisions for input samples 8G to 8G+7, sample 8G in
-bit 0. The latency from u_data to ser_data is therefore 43 cycles. ser_idle sampled high at
+bit 0. Group G is on u_data in cycle G-1, so the latency is 44 cycles from the cycle in which
+u_data holds a group to the cycle in which ser_data holds its decisions. ser_idle sampled high at
 an edge loads 0x55 into ser_data on that edge. 0x55 alternates +3072 and -3072, which has
 no energy at fs/4. The loops and the schedule run on while ser_idle is high. When the
 mod region's clock gate is closed, every register holds, and no cycle passes for the

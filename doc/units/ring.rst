@@ -85,7 +85,8 @@ byte 1 or 0 when there is none. The node then decides in this order:
 3. Any other good request is accepted and becomes the outstanding request.
 
 A request is outstanding from its acceptance until the last byte of its response has been
-loaded into the output register.
+loaded into the output register. A request whose first byte arrives on the edge that loads the
+last byte of the response still answers busy.
 
 Responses
 ---------
