@@ -286,10 +286,11 @@ figures below are those of that run and of the checkout's build alike.
 Release 1.2
 -----------
 
-Release 1.2 is a new implementation of 1.1's function and register map. Its build signs off, but
-1.2 is not declared released until the release run of its current flow has passed (README, Release
-1.2). The figures below come from the build of 3ea6275's flow (runs: Build of release 1.2 at
-6848fe3), whose views are those in views/.
+Release 1.2 is a new implementation of 1.1's function and register map, released at a3aa088: its
+release run in a fresh clone gave SIGNOFF PASS with every own check passing, and the views in
+views/ are those it built (runs: Release 1.2). The figures below come from that run, which
+repeated the build of 3ea6275's flow from 6848fe3's placement (runs: Build of release 1.2 at
+6848fe3).
 
 - The LEF abstract is equal to 1.1's byte for byte: the outline, the pins, the pin order, the
   supply straps and the keep-out do not change, and the chip keeps its floorplan.

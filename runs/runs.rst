@@ -296,3 +296,12 @@ stage, and area is the standard-cell area. A dash means that the stage was not r
      - 0
      - 0
      - 10,302
+   * - release-1.2
+     - a3aa088
+     - ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone: SIGNOFF PASS, 30 passed; 24 of 24 steps in 343 minutes; views equal 7ddcc18's; 617 hold buffers, 35 on scan inputs
+     - +30.4
+     - 0.0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 10,251

@@ -15,14 +15,12 @@ predistorter green, interpolator yellow, modulator cyan, capture magenta, adapta
 dark green, ring node purple, ingress blue. The routed picture with the supply straps is
 doc/layout_final.png (`make picture-final`).
 
-**Status: release 1.1 stands at 4662665 and release 1.0 at 875fe40. main builds release 1.2, a
-new implementation of 1.1's function with the same abstract. The flow of 3ea6275 (views and
-recorded figures at 7ddcc18) gives SIGNOFF PASS and meets every target of 1.2, including 35 hold
-buffers on scan inputs against 400. The release run of 2690e5e, the flow before it, gave SIGNOFF
-PASS with `--release` in a fresh clone (30 passed, every own check passing, 155 minutes, runs:
-Release run of 2690e5e), but that flow left 430 hold buffers on scan inputs. 1.2 is
-not yet declared released: the release run of the current flow is still to be made (Release 1.2
-below).**
+**Status: release 1.2 stands at a3aa088, a new implementation of 1.1's function with the same
+abstract; release 1.1 stands at 4662665 and release 1.0 at 875fe40. `make signoff
+SIGNOFF_FLAGS=--release` in a fresh clone of a3aa088, with build/ linked to an empty folder, rebuilt
+1.2 from RTL to GDS and gave SIGNOFF PASS with 30 checks passed, nothing pending, with every own
+check passing and every target of 1.2 met (runs: Release 1.2). The commits after a3aa088 change
+documents and run records only.**
 
 Release 1.0: `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of 875fe40, with build/ linked
 to an empty folder, rebuilt the design from RTL to GDS in 88 minutes and gave SIGNOFF PASS with 30
@@ -114,6 +112,9 @@ Closed:
 - Release 1.1: one `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of 4662665 builds 1.0
   and then the ECO, and signs off both; it took 209 minutes, and its 1.0 and 1.1 netlists, DEFs,
   databases and text views equal the checkout's byte for byte (runs: Release 1.1).
+- Release 1.2: one `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of a3aa088 builds 1.2
+  from RTL to GDS, and its views equal those built before from 6848fe3's placement byte for byte
+  (runs: Release 1.2). Every 1.2 target is met (Releases, 1.2).
 
 Open, and noticed but left alone:
 
@@ -139,13 +140,20 @@ Open, and noticed but left alone:
 - The power in the scan-shift mode is an estimate without vectors (runs: Scan-shift power), the
   TT timing models of 1.0 and 1.1 are not compared with the block's own timing (1.2's are), and no mirrored instance has
   been placed or checked (Integration notes, Known limitations).
-- `runs/signoff.csv` is written by `signoff run --record`. It now holds the figures of the 1.2
-  build at 6848fe3; those of 1.0 and 1.1 are in the file at their release commits, and each release
-  run matched them (23 of 23).
+- `runs/signoff.csv` is written by `signoff run --record`. It holds the figures of the 1.2 build
+  of 3ea6275's flow (written at 7ddcc18); those of 1.0 and 1.1 are in the file at their release
+  commits, and each release run matched them (23 of 23).
 
 ## Releases
 
-### 1.2 (signed off, release run of the current flow to come)
+### 1.2
+
+- Commit: a3aa088. `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of it, with build/
+  linked to an empty folder, gave SIGNOFF PASS with 30 checks passed and nothing pending, with
+  `lock`, `rebuilt` and `record` among them, and every own check passing, each with its failing
+  case: 24 of 24 steps in 343 minutes (runs: Release 1.2). Its views equal those committed in views/ byte for byte.
+  The documents released with it are those of the latest commit, which corrects statements of the
+  interface and the integration notes without changing the design.
 
 Release 1.2 implements 1.1's function and register map again from RTL, with the same outline, pins
 and pin order, so that the chip swaps GDS, netlist and models and keeps its floorplan. The 1.1
@@ -170,24 +178,23 @@ timing ECO's own estimate had been 14 ps better than its routed extraction (runs
 than 15, since most scan links inside one clock leaf read between the two on placement estimates
 (same record).
 
-The figures below come from the build of the 3ea6275 flow: the stages from the tree on, run from
-the placement of the checkout's 6848fe3 build (whose earlier stages have the same inputs) in a
-worktree with its own build folder, then `make views`, `signoff run --record` and every own check
-(runs: Build of release 1.2 at 6848fe3); commit 7ddcc18 carries its views and
-`runs/signoff.csv`. Its verdict is SIGNOFF PASS, 28 checks passed; `lock` was not applicable
-there, since the worktree lies outside the workspace, and `record` was the run that wrote the
-figures. Every own check passed, each with its failing case. The 6848fe3 column is the flow before
+The figures of the 3ea6275 flow were first measured on its build from the placement of the
+checkout's 6848fe3 build (whose earlier stages have the same inputs), in a worktree with its own
+build folder (runs: Build of release 1.2 at 6848fe3); commit 7ddcc18 carries its views and
+`runs/signoff.csv`. The release run of a3aa088, the same flow built whole from RTL, gave the same
+views byte for byte, the same figures from the sign-off command and the same own-check figures
+(runs: Release 1.2), so the column is that of the release. The 6848fe3 column is the flow before
 the margin change; the release run of 2690e5e rebuilt it byte for byte (runs: Release run of
 2690e5e).
 
-| figure | 1.1 | 1.2 target | 1.2, 6848fe3 flow (release run of 2690e5e) | 1.2, 3ea6275 flow | from | state |
+| figure | 1.1 | 1.2 target | 1.2, 6848fe3 flow (release run of 2690e5e) | 1.2, 3ea6275 flow (release run of a3aa088) | from | state |
 |---|---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS, 31 passed | SIGNOFF PASS with `--release` | SIGNOFF PASS with `--release`, 30 passed | SIGNOFF PASS, 28 passed (lock not applicable) | `signoff run` | release run of the current flow to come |
+| sign-off verdict | SIGNOFF PASS, 31 passed | SIGNOFF PASS with `--release` | SIGNOFF PASS with `--release`, 30 passed | SIGNOFF PASS with `--release`, 30 passed | `signoff run` | met |
 | cells after synthesis | 76,228 | 72,000 or fewer | 64,545 | 64,545 | `signoff run`, goal | met |
 | placed cells | 86,513 | 79,000 or fewer | 67,636 | 67,135 | `signoff run`, goal | met |
 | standard-cell area | 12,067 um² | 11,200 um² or less | 10,302 um² | 10,251 um² | `signoff run`, goal | met |
 | hold buffers, all classes | 6,010 | 1,500 or fewer | 1,120 | 617 | `make hold-buffers` | met |
-| hold buffers on scan inputs | 4,256 | 400 or fewer | 430 | 35 (362 on SRAM inputs) | `make hold-buffers` | met with the 3ea6275 flow |
+| hold buffers on scan inputs | 4,256 | 400 or fewer | 430 | 35 (362 on SRAM inputs) | `make hold-buffers` | met |
 | standard-cell power, full load, SS | 31.21 mW | 28.1 mW or less | 26.81 mW | 26.77 mW | `make rxslot-power` | met |
 | receive-slot power | 7.06% | 15% or less | 7.04% | 7.05% (1.89 mW) | `make rxslot-power` | met |
 | setup at SS | +28.0 ps func, +155.4 ps shift | +28.0 ps or more | +32.6, +98.2 ps | +30.4 ps func, +102.7 ps shift | `signoff run`, goal | met |
@@ -208,8 +215,6 @@ the margin change; the release run of 2690e5e rebuilt it byte for byte (runs: Re
 
 Open for 1.2:
 
-- The release run of the current flow: `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of
-  7ddcc18 or later has not been made. Until it passes, 1.2 is not declared released.
 - Hold at FF is +8.7 ps in both modes with the 12 ps margin (u_capture's feedback RAM read enable),
   against +10.3 ps with 15 ps; it keeps the 6 ps beyond the uncertainty that the integration notes
   promise, with less to spare.
@@ -291,7 +296,7 @@ fold.
 | tests/ | unit tests (tests/units/), the reset and scan benches, testbench vectors and failing cases (tests/cases/) |
 | constraints/ | SDC for the functional and scan-shift modes |
 | flow/ | the Tcl flow, one script a stage, and the hand-off views |
-| views/ | the committed text views (LEF, Liberty, SDC), written by `make views`; 1.2's, from the build of 6848fe3 |
+| views/ | the committed text views (LEF, Liberty, SDC), written by `make views`; 1.2's, equal to those of its release run |
 | scripts/ | CI, `make signoff`, and the project's own checks |
 | signoff/ | the sign-off configuration, the specification's locked limits and the pending list |
 | doc/ | the specification (plan.rst), interface, design review and integration notes |
