@@ -151,9 +151,9 @@ Open, and noticed but left alone:
 - Commit: a3aa088. `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of it, with build/
   linked to an empty folder, gave SIGNOFF PASS with 30 checks passed and nothing pending, with
   `lock`, `rebuilt` and `record` among them, and every own check passing, each with its failing
-  case: 24 of 24 steps in 343 minutes (runs: Release 1.2). Its views equal those committed in views/ byte for byte.
-  The documents released with it are those of the latest commit, which corrects statements of the
-  interface and the integration notes without changing the design.
+  case: 24 of 24 steps in 343 minutes (runs: Release 1.2). Its views equal those committed in
+  views/ byte for byte. The documents that go with it are those of the latest commit; the commits
+  after a3aa088 change documents and run records only.
 
 Release 1.2 implements 1.1's function and register map again from RTL, with the same outline, pins
 and pin order, so that the chip swaps GDS, netlist and models and keeps its floorplan. The 1.1
