@@ -151,8 +151,8 @@ edge that samples ring_cap_req low.
 The feedback buffer is written on another clock, so no port order applies between its
 writer and its readers. The controller reads it only after fb_ack has crossed, which is at
 least two core cycles after the last write. A ring read of the feedback buffer during a
-capture can return the old or the new content of a row that is written on the same edge.
-That order is free.
+capture returns an undefined word for the row being written, so the buffer is read after
+the capture.
 
 Latencies
 ---------
